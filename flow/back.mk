@@ -10,9 +10,12 @@ KLAYOUT ?= klayout
 PLACE_DENSITY ?= 0.62
 SETUP_MARGIN ?= 20
 HOLD_MARGIN ?= 10
+# the closure ECO works on extracted parasitics, so it needs less margin
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
 
 export QT_QPA_PLATFORM := offscreen
-export PNR_DIR RELEASE_DIR SDC_FUNC SDC_SHIFT PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN
+export PNR_DIR RELEASE_DIR SDC_FUNC SDC_SHIFT PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 BACK_LOGS := $(PNR_DIR)/logs
 BACK_CONSTRAINTS := $(sort $(wildcard constraints/*))
@@ -41,7 +44,7 @@ route: $(PNR_DIR)/5_route.odb
 final: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/final.gds
 views: $(PNR_DIR)/views/tennantite_vp.lef
-eco: $(PNR_DIR)/eco/6_eco.odb
+eco: $(PNR_DIR)/5_eco.odb
 
 $(PNR_DIR)/hash/place: $(PNR_DIR)/2_pdn.odb FORCE
 	$(call input_hash,$(PNR_DIR)/2_pdn.odb $(BACK_SETTINGS) flow/scan.py flow/place_global.tcl flow/place.tcl,$(PLACE_DENSITY))
@@ -67,6 +70,17 @@ $(PNR_DIR)/hash/route: $(PNR_DIR)/4_cts.odb FORCE
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/hash/route
 	$(call openroad_stage,flow/route.tcl,5_route)
 	$(call mode_reports,5_route)
+
+# closure ECO on the routed database (flow/eco.tcl), a stage of its own outside the chain to
+# the final database until its detailed route runs through (DRT-1231 on an untouched pin)
+$(PNR_DIR)/hash/eco: $(PNR_DIR)/5_route.odb FORCE
+	$(call input_hash,$< $(BACK_SETTINGS) flow/extract.tcl flow/eco.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/hash/eco
+	STAGE=5_route $(OPENROAD_RUN) flow/extract.tcl > $(BACK_LOGS)/5_route_extract.log 2>&1 \
+	  || { tail -30 $(BACK_LOGS)/5_route_extract.log; exit 1; }
+	$(call openroad_stage,flow/eco.tcl,5_eco)
+	$(call mode_reports,5_eco)
 
 $(PNR_DIR)/hash/final: $(PNR_DIR)/5_route.odb FORCE
 	$(call input_hash,$< $(BACK_SETTINGS) flow/final.tcl,)
@@ -98,17 +112,4 @@ $(PNR_DIR)/views/tennantite_vp.lef: $(PNR_DIR)/hash/views
 	for corner in SS TT FF; do \
 	  CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl > $(BACK_LOGS)/6_views_$$corner.log 2>&1 \
 	    || { tail -30 $(BACK_LOGS)/6_views_$$corner.log; exit 1; }; \
-	done
-
-$(PNR_DIR)/hash/eco: $(PNR_DIR)/6_final.odb FORCE
-	$(call input_hash,$< $(BACK_SETTINGS) flow/eco.tcl flow/final.tcl flow/views.tcl flow/stream.py,$(SETUP_MARGIN) $(HOLD_MARGIN))
-
-$(PNR_DIR)/eco/6_eco.odb: $(PNR_DIR)/hash/eco
-	$(call openroad_stage,flow/eco.tcl,7_eco)
-	STAGE=eco $(OPENROAD_RUN) flow/final.tcl > $(BACK_LOGS)/7_eco_final.log 2>&1 || { tail -30 $(BACK_LOGS)/7_eco_final.log; exit 1; }
-	$(KLAYOUT) -zz -rd layout_def=$(PNR_DIR)/eco/final.def -rd gds=$(PNR_DIR)/eco/final.gds -rd release=$(RELEASE_DIR) -r flow/stream.py \
-	  > $(BACK_LOGS)/7_eco_gds.log 2>&1 || { tail -20 $(BACK_LOGS)/7_eco_gds.log; exit 1; }
-	for corner in SS TT FF; do \
-	  STAGE=eco CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl > $(BACK_LOGS)/7_eco_views_$$corner.log 2>&1 \
-	    || { tail -30 $(BACK_LOGS)/7_eco_views_$$corner.log; exit 1; }; \
 	done

@@ -1,47 +1,114 @@
 source [file join [file dirname [info script]] settings.tcl]
-open_stage $pnr/6_final.odb
+# the ECO's detailed route runs on eight threads, as the routing stage does
+set_thread_count 8
+open_stage $pnr/5_route.odb
 set ::clock_tree_built 1
 read_repair_mode
-file mkdir $pnr/eco
 
-# parasitics of the routed design, then the last setup and hold misses
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-timing_report eco_before
+# Closure ECO on the routed database: the slew, setup and hold misses that extraction shows
+# after detailed routing are repaired on extracted parasitics, and only the nets whose pins
+# changed are routed again.
+foreach corner {SS FF} { read_spef -corner $corner $pnr/5_route.spef }
+timing_report 5_eco_before
 
 set block [ord::get_db_block]
+proc cell_state {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+proc is_fill {inst} { return [string match FILLER* [[$inst getMaster] getName]] }
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {[is_fill $inst]} continue
+  dict set before [$inst getName] [cell_state $inst]
 }
 
+# A clock leaf that the extraction session found near the clock slew limit is split: the
+# sinks farther from the driver than the middle distance get a clock buffer of their own at
+# their centre.
+proc split_clock_leaf {net} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y [string map {\\ {}} [$iterm getName /]]]
+  }
+  if {[llength $sinks] < 2} { error "clock leaf [$net getName] has [llength $sinks] sink" }
+  set far [lrange [lsort -integer -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+  set x 0.0
+  set y 0.0
+  set pins {}
+  foreach sink $far {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+    lappend pins [lindex $sink 3]
+  }
+  set location [list [expr {$x / [llength $far] / $micron}] [expr {$y / [llength $far] / $micron}]]
+  set name [$net getName]
+  insert_buffer -buffer_cell [lindex $::clock_buffers 0] -load_pins [get_pins $pins] -location $location \
+    -buffer_name ${name}_split -net_name ${name}_split
+  puts [format "eco: clock leaf %s split, %d of %d sinks on a buffer at %.1f %.1f" $name [llength $far] [llength $sinks] {*}$location]
+}
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 0
+set slow [open $pnr/5_route_slow_clock_leaves.txt]
+foreach name [split [string trim [read $slow]] "\n"] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "clock leaf $name not in the database" }
+  split_clock_leaf $net
+}
+close $slow
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Cells that the repair left as they were stay where they are, so that only new and resized
+# cells move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # wires of every net on a new, moved or resized cell are routed again
 set touched {}
+set changed 0
 foreach inst [$block getInsts] {
+  if {[is_fill $inst]} continue
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+set removed 0
+dict for {name state} $before {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: $changed cells new, moved or resized, $removed removed, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
-detailed_route \
-  -output_drc $reports/eco_route_drc.rpt -verbose 1
-check_antennas -report_file $reports/eco_antennas.rpt
+detailed_route -output_drc $reports/5_eco_route_drc.rpt -verbose 1
+check_antennas -report_file $reports/5_eco_antennas.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-write_db $pnr/eco/6_eco.odb
+report_design_area
+threshold_share
+# timing after the ECO is reported on a new extraction by the mode reports
+write_db $pnr/5_eco.odb

@@ -1,26 +1,19 @@
 source [file join [file dirname [info script]] settings.tcl]
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
-if {$stage eq "final"} {
-  set source $pnr/5_route.odb
-  set target $pnr
-  set database $pnr/6_final.odb
-} else {
-  set source $pnr/eco/6_eco.odb
-  set target $pnr/eco
-  set database $source
-}
+set source $pnr/5_route.odb
+set target $pnr
+set database $pnr/6_final.odb
 open_stage $source
 set ::clock_tree_built 1
 read_mode func
 
 # database and DEF before extraction, which drops the router's patches
-if {$stage eq "final"} { write_db $database.next }
+write_db $database.next
 write_def $target/final.def
 write_verilog $target/final.v
 write_verilog -include_pwr_gnd $target/final_pg.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-timing_report [file tail $target]_timing
+timing_report 6_final_timing
 report_clock_skew -digits 1
 foreach corner {SS FF} {
   puts [format "mean register clock arrival %s: %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
@@ -30,7 +23,5 @@ threshold_share
 report_design_area
 write_sdc -no_timestamp $target/final.sdc
 
-if {$stage eq "final"} {
-  save_image -resolution 0.1 $reports/6_final.png
-  file rename -force $database.next $database
-}
+save_image -resolution 0.1 $reports/6_final.png
+file rename -force $database.next $database

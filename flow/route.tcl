@@ -7,7 +7,13 @@ read_repair_mode
 
 # signals on M2 to M7 and clocks from M4, with M8 and M9 left to the grid
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Most of the detailed router's violations in the first routed build were on M2 (end-of-line
+# keep-out, shorts and spacing beside the pins), with M2 and M3 at 37% and 38% of their global
+# capacity and M5 to M7 under 18%. Less of M2 and M3 is offered to the global router, so that
+# more of the wiring goes up.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
 set_macro_extension 2
 
 # pin access, then global route, which stops on any overflow
@@ -16,7 +22,7 @@ global_route -congestion_report_file $reports/5_congestion.rpt -congestion_itera
 
 # repair on global-route parasitics, each round legalised and rerouted
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

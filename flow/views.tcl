@@ -1,9 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 set corner $::env(CORNER)
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
-set folder [expr {$stage eq "final" ? "$pnr/views" : "$pnr/eco/views"}]
+set folder $pnr/views
 file mkdir $folder
-open_stage [expr {$stage eq "final" ? "$pnr/6_final.odb" : "$pnr/eco/6_eco.odb"}] [list $corner]
+open_stage $pnr/6_final.odb [list $corner]
 
 # The views take no driving cell, because the timing model would count the clock port's
 # driver into every arc.

@@ -21,6 +21,12 @@ foreach inst [$block getInsts] {
   if {[is_fill $inst]} continue
   dict set before [$inst getName] [cell_state $inst]
 }
+# pin count of each signal net, so that a net that lost or gained a pin is routed again
+set net_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set net_pins [$net getName] [$net getITermCount]
+}
 
 # A clock leaf that the extraction session found near the clock slew limit is split: the
 # sinks farther from the driver than the middle distance get a clock buffer of their own at
@@ -79,18 +85,55 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# wires of every net on a new, moved or resized cell are routed again
-set touched {}
+# Wires of every net on a new, moved or resized cell are routed again, and those of the cells
+# beside them: a cell whose neighbour changed gets its pin access worked out again, and with
+# its old wires in place the router can find no access point for a pin (DRT-1231).
+set micron [$block getDbUnitsPerMicron]
+set reach_x [expr {round(1.0 * $micron)}]
+set reach_y [expr {round(0.3 * $micron)}]
+set changed_boxes {}
 set changed 0
 foreach inst [$block getInsts] {
   if {[is_fill $inst]} continue
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
   incr changed
+  set box [$inst getBBox]
+  lappend changed_boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+}
+# changed cells by row band, so that each cell is compared with the few changed ones near it
+set band [expr {round(2.0 * $micron)}]
+set by_band {}
+foreach box $changed_boxes {
+  for {set b [expr {[lindex $box 1] / $band}]} {$b <= [lindex $box 3] / $band} {incr b} { dict lappend by_band $b $box }
+}
+set touched {}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[is_fill $inst] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set near 0
+  for {set b [expr {[$box yMin] / $band}]} {$b <= [$box yMax] / $band && !$near} {incr b} {
+    if {![dict exists $by_band $b]} continue
+    foreach other [dict get $by_band $b] {
+      if {[$box xMax] >= [lindex $other 0] && [$box xMin] <= [lindex $other 2] && [$box yMax] >= [lindex $other 1] && [$box yMin] <= [lindex $other 3]} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {!$near} continue
+  incr neighbours
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] != [$net getITermCount]} { dict set touched $name $net }
 }
 set removed 0
 dict for {name state} $before {
@@ -99,7 +142,7 @@ dict for {name state} $before {
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: $changed cells new, moved or resized, $removed removed, [dict size $touched] nets routed again"
+puts "eco: $changed cells new, moved or resized, $removed removed, $neighbours cells with their neighbours, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
 detailed_route -output_drc $reports/5_eco_route_drc.rpt -verbose 1

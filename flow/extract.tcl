@@ -11,8 +11,8 @@ write_spef $pnr/$stage.spef
 # the timer reads the written file, as the ECO session will
 read_spef $pnr/$stage.spef
 
-# Clock leaves whose slowest sink is near the clock slew limit, which stands at TT (60 ps):
-# the ECO splits them.
+# Clock leaves whose slowest register clock pin is near the clock slew limit, which stands at
+# TT (60 ps): the ECO splits them.
 set limit 57.0
 set block [ord::get_db_block]
 set slow [open $pnr/${stage}_slow_clock_leaves.txt w]
@@ -23,6 +23,8 @@ foreach net [$block getNets] {
   set worst 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
     set worst [expr {max($worst, [get_property [get_pins [string map {\\ {}} [$iterm getName /]]] slew_max])}]
   }
   if {$worst > $limit} {

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
-set source $pnr/5_route.odb
+# the database after the closure ECO
+set source $pnr/5_eco.odb
 set target $pnr
 set database $pnr/6_final.odb
 open_stage $source

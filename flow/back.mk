@@ -19,7 +19,9 @@ export PNR_DIR RELEASE_DIR SDC_FUNC SDC_SHIFT PLACE_DENSITY SETUP_MARGIN HOLD_MA
 
 BACK_LOGS := $(PNR_DIR)/logs
 BACK_CONSTRAINTS := $(sort $(wildcard constraints/*))
-BACK_SETTINGS := flow/settings.tcl flow/report.tcl $(BACK_CONSTRAINTS) $(sort $(wildcard $(RELEASE_DIR)/lib/*.lib))
+# Expanded where it is used: from a clean checkout the release's Liberty files do not exist
+# yet when make reads this file, and each stage's hash would leave them out.
+BACK_SETTINGS = flow/settings.tcl flow/report.tcl $(BACK_CONSTRAINTS) $(sort $(wildcard $(RELEASE_DIR)/lib/*.lib))
 OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit -threads 4
 
 # A stage is redone when the content of its inputs or settings changes. Each hash file is

@@ -92,6 +92,7 @@ BAD_DIR := $(CHECKS_DIR)/bad
 EXPECT_FAILURE := checks/expect_failure.sh
 
 checks-fail:
+	@mkdir -p $(BAD_DIR)
 	$(EXPECT_FAILURE) $(BAD_DIR)/fourstate.log "unknown control output: [1-9]" \
 	  python3 checks/fourstate.py --files tests/cases/checks/fourstate_unreset.sv --out $(BAD_DIR)/fourstate
 	GUARD_DB=$(PLACED_DB) GUARD_SDC=tests/cases/checks/flow_guard_unmatched.sdc \
@@ -107,6 +108,7 @@ checks-fail:
 
 # the later stages' own checks on their bad inputs, once the routed design exists
 checks-fail-final:
+	@mkdir -p $(BAD_DIR)
 	python3 tests/cases/checks/break_chain.py $(FINAL_NETLIST) $(BAD_DIR)/final_broken.v
 	$(EXPECT_FAILURE) $(BAD_DIR)/scan_shift.log "do not shift" \
 	  python3 checks/scan_shift.py --netlist $(BAD_DIR)/final_broken.v --out $(BAD_DIR)/scan_shift

@@ -6,12 +6,17 @@ export TMPDIR := /tmp
 -include flow/back.mk
 -include checks/ci.mk
 
-.PHONY: all handoff signoff model
+.PHONY: all handoff signoff model picture
 
 all: handoff
 
 model:
 	python3 -m pytest -q model
+
+# the README's layout picture, doc/layout.png, from the final database
+picture: $(PNR_DIR)/6_final.odb
+	$(OPENROAD_RUN) flow/picture.tcl > $(BACK_LOGS)/picture.log 2>&1 || { tail -20 $(BACK_LOGS)/picture.log; exit 1; }
+	cp $(PNR_DIR)/reports/layout.png doc/layout.png
 
 # views for core integration: GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC
 handoff: gds views

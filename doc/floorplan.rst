@@ -150,6 +150,25 @@ is balanced to arrive about 50 ps before the register tree. The early macro cloc
 50 ps input hold without a buffer on each of their 1,284 inputs, gives the read paths 50 ps more and
 takes 50 ps from the paths into the macros, which have the most slack in the design.
 
+Routing and closure
+-------------------
+
+Signals route on M2 to M7 and clock nets on M4 to M7 (``flow/route.tcl``). The global router is
+offered 55% of M2, 65% of M3 and 75% of M4 to M7: in the first routed build most of the detailed
+router's violations lay on M2 beside the cell pins, while M5 to M7 were under a fifth full. Slew and
+capacitance are repaired on global-route parasitics with 20 ps and 20 fF of margin, setup with 20 ps
+and hold with 10 ps, before antennas and detailed routing on eight threads.
+
+The closure ECO (``flow/eco.tcl``) works on the routed database. Parasitics are extracted in a session
+of their own (``flow/extract.tcl``), since extraction drops the router's patches from the database in
+memory. That session also lists the clock leaves whose register clock pins come within 3 ps of the
+60 ps clock slew limit at TT; the ECO splits each such leaf, putting the far half of its sinks on a
+clock buffer of their own. The ECO then repairs slew and capacitance with 10 ps and 10 fF of margin,
+setup and hold with 5 ps, on the extracted parasitics. Cells that the repair left alone are locked
+during legalisation, and only the nets on new, moved or resized cells, on the cells beside them, and
+nets that gained or lost a pin are routed again: without the neighbours, the router stopped on a pin
+of an untouched cell with no access point (DRT-1231).
+
 Timing budgets
 --------------
 

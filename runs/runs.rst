@@ -71,3 +71,21 @@ standard-cell area that OpenROAD reports, macros included.
      - not run
      - not run
      - 21,717, 56%
+   * - R07
+     - 3aecc90 from a clean checkout (``make signoff``), RTL f34cdb1
+     - routed, GDS, views, whole sign-off, own checks
+     - +12.7 (signoff, extracted)
+     - 0
+     - +0.7 at FF (signoff, extracted)
+     - 0
+     - 0 (router), signoff drc pass
+     - 22,565, 58%
+   * - R08
+     - R06 placement, clock-tree trials (not in the flow)
+     - clock tree
+     - +22.0 and +21.1
+     - 0
+     - +4.3 and -4.6 (after repair)
+     - not run
+     - not run
+     - not recorded

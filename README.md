@@ -11,7 +11,8 @@ which withdraws the 256x256 macro.
 
 ![routed layout of run R07](doc/layout.png)
 
-The specification is [doc/specification.rst](doc/specification.rst), the ports and the order of
+The RTL is frozen at commit f34cdb1: from there an RTL change needs a reason from a report, a review or
+a failing test (specification, section RTL freeze). The specification is [doc/specification.rst](doc/specification.rst), the ports and the order of
 colliding requests are in [doc/interface.rst](doc/interface.rst), and the floorplan, grid, clocking and
 budgets are in [doc/floorplan.rst](doc/floorplan.rst). The review findings and the tests that cover them
 are in [doc/design_review.rst](doc/design_review.rst).

@@ -51,8 +51,9 @@ unless stated. Figures that rest on the SRAM macros' abstract and typical-only v
 | clock tree | skew at most 62.5 ps, macro branch about 50 ps early | fails: registers 410.7 to 547.1 ps at SS, macro lead 98.8 ps at SS | `checks/clock_tree.tcl`, R07 |
 | size | about 50,000 cells | 46,963 after synthesis, 56,540 routed | R07 |
 
-What is open: the slew miss on 8 pins, which the closure ECO stage (`flow/eco.tcl`, in the chain
-from commit 1e0bf63 on) repairs on extracted parasitics, and the clock tree, whose registers spread
+What is open: the slew miss on 8 pins, for which the closure ECO stage (`flow/eco.tcl`, in the chain
+from commit 1e0bf63 on) repairs slew on extracted parasitics; R07 was built before the ECO joined the
+chain, so no final database of the committed flow has yet been through it. Also open is the clock tree, whose registers spread
 over about 140 ps at SS, most of it inside the larger gated branches (two trials that did not narrow
 it are in runs/R08). Inside `make signoff` of R07 the own checks' bad-input run stopped on a missing
 folder; the target now makes it.

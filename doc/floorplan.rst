@@ -159,7 +159,9 @@ router's violations lay on M2 beside the cell pins, while M5 to M7 were under a 
 capacitance are repaired on global-route parasitics with 20 ps and 20 fF of margin, setup with 20 ps
 and hold with 10 ps, before antennas and detailed routing on eight threads.
 
-The closure ECO (``flow/eco.tcl``) works on the routed database. Parasitics are extracted in a session
+The closure ECO (``flow/eco.tcl``, ``make eco``) works on the routed database. It stands outside
+the chain to the final database, because its detailed route stopped with DRT-1231 on R07's routed
+database (runs/R09_closure_eco.rst). Parasitics are extracted in a session
 of their own (``flow/extract.tcl``), since extraction drops the router's patches from the database in
 memory. That session also lists the clock leaves whose register clock pins come within 3 ps of the
 60 ps clock slew limit at TT; the ECO splits each such leaf, putting the far half of its sinks on a

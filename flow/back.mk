@@ -73,7 +73,9 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/hash/route
 	$(call openroad_stage,flow/route.tcl,5_route)
 	$(call mode_reports,5_route)
 
-# closure ECO on the routed database (flow/eco.tcl)
+# closure ECO on the routed database (flow/eco.tcl), a stage of its own outside the chain to the
+# final database: on the R07 routed database its detailed route stopped with DRT-1231 on an
+# untouched register's pin in the third iteration (runs/R09_closure_eco.rst)
 $(PNR_DIR)/hash/eco: $(PNR_DIR)/5_route.odb FORCE
 	$(call input_hash,$< $(BACK_SETTINGS) flow/extract.tcl flow/eco.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
@@ -83,7 +85,7 @@ $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/hash/eco
 	$(call openroad_stage,flow/eco.tcl,5_eco)
 	$(call mode_reports,5_eco)
 
-$(PNR_DIR)/hash/final: $(PNR_DIR)/5_eco.odb FORCE
+$(PNR_DIR)/hash/final: $(PNR_DIR)/5_route.odb FORCE
 	$(call input_hash,$< $(BACK_SETTINGS) flow/final.tcl,)
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/hash/final

@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-# the database after the closure ECO
-set source $pnr/5_eco.odb
+set source $pnr/5_route.odb
 set target $pnr
 set database $pnr/6_final.odb
 open_stage $source

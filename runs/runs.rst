@@ -89,3 +89,12 @@ standard-cell area that OpenROAD reports, macros included.
      - not run
      - not run
      - not recorded
+   * - R09
+     - 1e0bf63 (flow as 3cf96cf) on R07's routed database, ``make signoff``
+     - closure ECO, stopped in detailed route (DRT-1231)
+     - +12.7 before the ECO
+     - 0
+     - +0.7 before the ECO
+     - 0
+     - 334 after the second of its iterations
+     - not recorded

@@ -51,12 +51,14 @@ unless stated. Figures that rest on the SRAM macros' abstract and typical-only v
 | clock tree | skew at most 62.5 ps, macro branch about 50 ps early | fails: registers 410.7 to 547.1 ps at SS, macro lead 98.8 ps at SS | `checks/clock_tree.tcl`, R07 |
 | size | about 50,000 cells | 46,963 after synthesis, 56,540 routed | R07 |
 
-What is open: the slew miss on 8 pins, for which the closure ECO stage (`flow/eco.tcl`, in the chain
-from commit 1e0bf63 on) repairs slew on extracted parasitics; R07 was built before the ECO joined the
-chain, so no final database of the committed flow has yet been through it. Also open is the clock tree, whose registers spread
-over about 140 ps at SS, most of it inside the larger gated branches (two trials that did not narrow
-it are in runs/R08). Inside `make signoff` of R07 the own checks' bad-input run stopped on a missing
-folder; the target now makes it.
+What is open: the slew miss on 8 pins, and the clock tree, whose registers spread over about 140 ps
+at SS, most of it inside the larger gated branches (two trials that did not narrow it are in
+runs/R08). A closure ECO stage (`flow/eco.tcl`, `make eco`) repairs slew, setup and hold on
+extracted parasitics and routes only the touched nets again; on R07's routed database (run R09) it
+found the 9 slew misses and 39 hold endpoints under its 5 ps margin, but its detailed route stopped
+with DRT-1231 in the third iteration after 1 h 40 min, so it stays outside the chain to the final
+database. Inside `make signoff` of R07 the own checks' bad-input run stopped on a missing folder; the
+target now makes it, and it was run on R07 afterwards.
 
 ## Building and testing
 
@@ -74,7 +76,8 @@ and runs the whole sign-off and the project's own checks.
 | `make release` | the SRAM release in `build/release`, every macro of the platform but fakeram7_256x256 |
 | `make synth` | `build/synth/tennantite_vp.v` |
 | `make floorplan pdn` | `build/pnr/1_floorplan.odb`, `2_pdn.odb` |
-| `make place cts route eco final` | `build/pnr/3_place.odb` to `6_final.odb`, with the closure ECO on the routed database |
+| `make place cts route final` | `build/pnr/3_place.odb` to `6_final.odb` |
+| `make eco` | the closure ECO on the routed database, `build/pnr/5_eco.odb` (outside the chain, see R09) |
 | `make picture` | the layout picture `doc/layout.png` from the final database (`flow/picture.tcl`) |
 | `make gds views` | GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC for integration |
 | `make model` | the reference model's own tests |

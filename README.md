@@ -21,7 +21,9 @@ are in [doc/design_review.rst](doc/design_review.rst).
 
 The design is not signed off. The last whole sign-off run is R07: `make signoff` as one command from a
 clean checkout of commit 3aecc90 (frozen RTL f34cdb1), 4 h 17 min from an empty build folder to the
-sign-off report and the project's own checks. It ended in SIGNOFF FAIL with 25 checks passed and three
+sign-off report and the project's own checks. The later commits leave that chain of stages as it
+was: they changed the stage hash rule, the ECO stage outside the chain, the own checks' folders and the
+documents. It ended in SIGNOFF FAIL with 25 checks passed and three
 failed. The one real miss is slew on 8 pins (340 ps against 320 ps at SS); the other failures were
 pending rows written for R04 that R07 no longer needs (setup, hold, clock pin slew, port buffers),
 which the run flags as stale and which were removed after it. `signoff/pending` now lists the slew

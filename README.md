@@ -86,7 +86,7 @@ and runs the whole sign-off and the project's own checks.
 
 `build/` may be a link to a cache folder. Each stage is redone when the content of its inputs changes.
 `.ci/run` (which calls `make ci`) took 31 minutes on this machine from a fresh clone of commit
-d3b8705 with an empty HOME (7 passed, 0 failed), most of it synthesis, placement and mutants. `make
+e0ac2a1 with an empty HOME (7 passed, 0 failed), most of it synthesis, placement and mutants. `make
 signoff` took 4 h 17 min from a clean checkout (run R07), most of it detailed routing on eight threads,
 which needs about 32 GB of memory.
 

@@ -20,6 +20,202 @@ puts "macro clock nets: [dict keys $macro_nets]"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
+# far register clock pins
+# The tree builder clusters some registers with others 50 to 140 um away, and the leaf wire then
+# runs long on the lower layers: in R11 six leaves ended over the TT clock slew limit after
+# routing, and the reset synchroniser's first register hung on a max-length buffer near the
+# root, 98.5 ps off the register mean at SS. A register clock pin that lies more than 30 um from
+# its leaf buffer, or that hangs on a net of another depth than its branch's leaves, moves to
+# the nearest leaf of its own branch (the same clock gate, or the ungated root) whose buffer lies
+# within 20 um. Pins that no such leaf reaches get a leaf buffer of their own at their centre,
+# driven from the net that drives the nearest leaf buffer of their branch, so that the new leaf
+# sits at the same depth as its siblings. Pins stay in their branch, so the scan chains grouped
+# by gated clock hold.
+set leaf_far 30.0
+set leaf_near 20.0
+set leaf_cluster 20.0
+proc clean_name {name} { return [string map {\\ {}} $name] }
+proc is_clock_buffer {inst} { return [string match BUFx* [[$inst getMaster] getName]] }
+# the branch's root net (a clock gate's output or the clock port's net) and the number of
+# clock buffers between it and the net
+proc clock_root {net} {
+  set depth 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} { return [list [$net getName] $depth] }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} { error "clock buffer [[$driver getInst] getName] has no input" }
+    set net $input
+    incr depth
+    if {$depth > 64} { error "clock buffers in a loop at [$net getName]" }
+  }
+}
+proc register_clock_pin {iterm} {
+  if {[$iterm isOutputSignal]} { return 0 }
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+proc um_distance {ax ay bx by} {
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+# leaf nets (driven by a clock buffer, with register clock pins) by root: net, driver x y, depth
+proc clock_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+    set registers 0
+    foreach iterm [$net getITerms] { if {[register_clock_pin $iterm]} { incr registers } }
+    if {$registers == 0} continue
+    lassign [clock_root $net] root depth
+    lassign [$driver getAvgXY] found x y
+    dict lappend leaves $root [list $net $x $y $depth]
+  }
+  return $leaves
+}
+# the most common leaf depth of a root's leaves
+proc leaf_depth {entries} {
+  set counts {}
+  foreach entry $entries { dict incr counts [lindex $entry 3] }
+  set best ""
+  dict for {depth count} $counts {
+    if {$best eq "" || $count > [dict get $counts $best]} { set best $depth }
+  }
+  return $best
+}
+proc far_pin_figures {label} {
+  set pins 0
+  set far 0
+  set worst 0.0
+  dict for {root entries} [clock_leaves] {
+    foreach entry $entries {
+      lassign $entry net dx dy
+      foreach iterm [$net getITerms] {
+        if {![register_clock_pin $iterm]} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [um_distance $x $y $dx $dy]
+        incr pins
+        if {$distance > $::leaf_far} { incr far }
+        set worst [expr {max($worst, $distance)}]
+      }
+    }
+  }
+  puts [format "far clock pins %s: %d register clock pins on leaves, %d over %.0f um from their leaf buffer, farthest %.1f um" \
+    $label $pins $far $::leaf_far $worst]
+}
+
+proc settle_far_clock_pins {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set leaves [clock_leaves]
+  set moved 0
+  set made 0
+  dict for {root entries} $leaves {
+    set depth [leaf_depth $entries]
+    set siblings {}
+    foreach entry $entries { if {[lindex $entry 3] == $depth} { lappend siblings $entry } }
+    set stranded {}
+    foreach entry $entries {
+      lassign $entry net dx dy net_depth
+      foreach iterm [$net getITerms] {
+        if {![register_clock_pin $iterm]} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [um_distance $x $y $dx $dy]
+        if {$distance <= $::leaf_far && $net_depth == $depth} continue
+        set best ""
+        set best_distance $::leaf_near
+        foreach sibling $siblings {
+          lassign $sibling other ox oy
+          if {$other eq $net} continue
+          set d [um_distance $x $y $ox $oy]
+          if {$d <= $best_distance} { set best $other; set best_distance $d }
+        }
+        set name [clean_name [$iterm getName /]]
+        if {$best ne ""} {
+          $iterm disconnect
+          $iterm connect $best
+          incr moved
+          puts [format "far clock pin %s: %.1f um from %s (depth %d), to %s at %.1f um" \
+            $name $distance [clean_name [$net getName]] $net_depth [clean_name [$best getName]] $best_distance]
+        } elseif {$distance > $::leaf_far || $net_depth != $depth} {
+          lappend stranded [list $iterm $x $y $name $distance [$net getName] $net_depth]
+        }
+      }
+    }
+    # the rest in clusters around the leftmost pin, each on a new leaf buffer
+    set stranded [lsort -integer -index 1 $stranded]
+    while {[llength $stranded]} {
+      lassign [lindex $stranded 0] seed sx sy
+      set cluster {}
+      set rest {}
+      foreach pin $stranded {
+        if {[um_distance [lindex $pin 1] [lindex $pin 2] $sx $sy] <= $::leaf_cluster} { lappend cluster $pin } else { lappend rest $pin }
+      }
+      set stranded $rest
+      set cx 0.0
+      set cy 0.0
+      foreach pin $cluster {
+        set cx [expr {$cx + [lindex $pin 1]}]
+        set cy [expr {$cy + [lindex $pin 2]}]
+      }
+      set cx [expr {round($cx / [llength $cluster])}]
+      set cy [expr {round($cy / [llength $cluster])}]
+      # the nearest sibling leaf buffer's input net drives the new leaf
+      set parent ""
+      set parent_distance 1e9
+      foreach sibling $siblings {
+        lassign $sibling other ox oy
+        set d [um_distance $cx $cy $ox $oy]
+        if {$d < $parent_distance} {
+          set parent [[[[$other getFirstOutput] getInst] findITerm A] getNet]
+          set parent_distance $d
+        }
+      }
+      if {$parent eq ""} { error "far clock pins of [clean_name $root] have no leaf of their branch" }
+      set name clkleaf_far_$made
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::clock_buffers 0]] $name]
+      set leaf [odb::dbNet_create $block $name]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $leaf
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      foreach pin $cluster {
+        lassign $pin iterm x y pin_name distance from from_depth
+        $iterm disconnect
+        $iterm connect $leaf
+        puts [format "far clock pin %s: %.1f um from %s (depth %d), to new leaf %s" $pin_name $distance [clean_name $from] $from_depth $name]
+      }
+      puts [format "new clock leaf %s at %.1f %.1f: %d pins, driven from %s, whose leaf buffer lies %.1f um away" \
+        $name [expr {double($cx) / $micron}] [expr {double($cy) / $micron}] [llength $cluster] [clean_name [$parent getName]] $parent_distance]
+      incr made
+    }
+  }
+  # a clock buffer left with no sink is removed, and then its driver if that has none left
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![is_clock_buffer $inst]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      if {[$output getITermCount] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set again 1
+      }
+    }
+  }
+  puts "far clock pins: $moved moved to a leaf of their branch, $made new leaves, $removed empty leaf buffers removed"
+}
+
+far_pin_figures "after the tree builder"
+settle_far_clock_pins
+far_pin_figures "after the move"
+
 # macro branch
 # Each macro net joins its gate again through a small tree of its own: a buffer beside each
 # pair of macros, whose clock pins face one channel, and one buffer with the gate at the centre of the row.
@@ -222,6 +418,25 @@ report_clock_latency -digits 1
 foreach corner {SS FF} {
   puts [format "mean register clock arrival %s: %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
 }
+# the registers farthest from the mean at SS, and the slowest register clock pin in this estimate
+set arrivals {}
+set slowest {0.0 ""}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![register_clock_pin $iterm]} continue
+    set name [clean_name [$iterm getName /]]
+    lappend arrivals [list [pin_arrival $name SS] $name]
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > [lindex $slowest 0]} { set slowest [list $slew $name] }
+  }
+}
+set arrivals [lsort -real -index 0 $arrivals]
+set mean [mean_clock_arrival core_clk SS]
+foreach entry [concat [lrange $arrivals 0 4] [lrange $arrivals end-4 end]] {
+  puts [format "register clock arrival at SS: %s %.1f ps (%+.1f ps from the mean)" [lindex $entry 1] [lindex $entry 0] [expr {[lindex $entry 0] - $mean}]]
+}
+puts [format "slowest register clock pin: %s %.1f ps" [lindex $slowest 1] [lindex $slowest 0]]
 dict for {name iterms} $macro_nets {
   set early 1e9
   set late 0

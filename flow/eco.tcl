@@ -29,44 +29,19 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [$net getITermCount]
 }
 
-# A clock leaf that the extraction session found near the clock slew limit is split: the
-# sinks farther from the driver than the middle distance get a clock buffer of their own at
-# their centre.
-proc split_clock_leaf {net} {
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y [string map {\\ {}} [$iterm getName /]]]
-  }
-  if {[llength $sinks] < 2} { error "clock leaf [$net getName] has [llength $sinks] sink" }
-  set far [lrange [lsort -integer -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
-  set x 0.0
-  set y 0.0
-  set pins {}
-  foreach sink $far {
-    set x [expr {$x + [lindex $sink 1]}]
-    set y [expr {$y + [lindex $sink 2]}]
-    lappend pins [lindex $sink 3]
-  }
-  set location [list [expr {$x / [llength $far] / $micron}] [expr {$y / [llength $far] / $micron}]]
-  set name [$net getName]
-  insert_buffer -buffer_cell [lindex $::clock_buffers 0] -load_pins [get_pins $pins] -location $location \
-    -buffer_name ${name}_split -net_name ${name}_split
-  puts [format "eco: clock leaf %s split, %d of %d sinks on a buffer at %.1f %.1f" $name [llength $far] [llength $sinks] {*}$location]
-}
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+# The ECO makes no clock net. In R11 it split the clock leaves that extraction put near the
+# clock slew limit, and the new nets were timed without wire in this session (EST-0027), so the
+# split buffers came out 38 ps later at FF than the repair had seen. Far clock pins are settled
+# in the clock-tree stage instead; a leaf that extraction still finds near the limit is listed
+# here and left to sign-off.
 set slow [open $pnr/5_route_slow_clock_leaves.txt]
 foreach name [split [string trim [read $slow]] "\n"] {
   if {$name eq ""} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "clock leaf $name not in the database" }
-  split_clock_leaf $net
+  if {[$block findNet $name] eq "NULL"} { error "clock leaf $name not in the database" }
+  puts "eco: clock leaf $name is near the TT clock slew limit; the ECO does not split clock leaves"
 }
 close $slow
 # The ECO reads the parasitics that sign-off reads, so it repairs against the limits themselves,

@@ -12,7 +12,7 @@ write_spef $pnr/$stage.spef
 read_spef $pnr/$stage.spef
 
 # Clock leaves whose slowest register clock pin is near the clock slew limit, which stands at
-# TT (60 ps): the ECO splits them.
+# TT (60 ps): the ECO lists them (it makes no clock net).
 set limit 57.0
 set block [ord::get_db_block]
 set slow [open $pnr/${stage}_slow_clock_leaves.txt w]

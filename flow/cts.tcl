@@ -187,6 +187,7 @@ proc settle_far_clock_pins {} {
         $iterm connect $leaf
         puts [format "far clock pin %s: %.1f um from %s (depth %d), to new leaf %s" $pin_name $distance [clean_name $from] $from_depth $name]
       }
+      lappend ::new_leaves $name
       puts [format "new clock leaf %s at %.1f %.1f: %d pins, driven from %s, whose leaf buffer lies %.1f um away" \
         $name [expr {double($cx) / $micron}] [expr {double($cy) / $micron}] [llength $cluster] [clean_name [$parent getName]] $parent_distance]
       incr made
@@ -213,6 +214,7 @@ proc settle_far_clock_pins {} {
 }
 
 far_pin_figures "after the tree builder"
+set new_leaves {}
 settle_far_clock_pins
 far_pin_figures "after the move"
 
@@ -318,6 +320,48 @@ proc branch_miss {iterms targets} {
     set worst [expr {max($worst, $arrival > $target ? 2 * ($arrival - $target) : $target - $arrival)}]
   }
   return [list $worst $arrivals]
+}
+
+# New leaves by arrival. A new leaf hangs from the net that drives its nearest sibling leaf
+# buffer, and where that net runs far to reach it (154 um to u_reset_sync/first_reg at the top
+# edge on R12's placement) its wire makes the leaf late: that register sat 56.7 ps after the
+# register mean at SS in this estimate, against a port skew bound of 62.5 ps. A new leaf more
+# than 25 ps from the mean at SS or FF takes its input one clock buffer higher up its branch, as
+# long as each step brings it nearer the mean.
+proc leaf_deviation {leaf} {
+  set iterms {}
+  foreach iterm [$leaf getITerms] { if {[register_clock_pin $iterm]} { lappend iterms $iterm } }
+  set worst 0.0
+  foreach corner {SS FF} {
+    set deviation [expr {[branch_arrival $iterms $corner] - [mean_clock_arrival core_clk $corner]}]
+    if {abs($deviation) > abs($worst)} { set worst $deviation }
+  }
+  return $worst
+}
+foreach name $new_leaves {
+  set leaf [$block findNet $name]
+  set input [[$block findInst $name] findITerm A]
+  set deviation [leaf_deviation $leaf]
+  set level 0
+  while {abs($deviation) > 25.0} {
+    set parent [$input getNet]
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
+    $input disconnect
+    $input connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set trial [leaf_deviation $leaf]
+    if {abs($trial) >= abs($deviation)} {
+      $input disconnect
+      $input connect $parent
+      estimate_parasitics -placement
+      break
+    }
+    set deviation $trial
+    incr level
+  }
+  puts [format "new clock leaf %s: %.1f ps from the register mean at its worse corner, driven from %s (%d levels up)" \
+    $name $deviation [clean_name [[$input getNet] getName]] $level]
 }
 
 set tree_nets {}

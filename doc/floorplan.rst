@@ -176,26 +176,33 @@ read hold 9 ps better than extraction on R07.
 The closure ECO (``flow/eco.tcl``) works on the routed database and feeds the final stage.
 Parasitics are extracted in a session of their own (``flow/extract.tcl``), since extraction drops
 the router's patches from the database in memory. That session also lists the clock leaves whose
-register clock pins come within 3 ps of the 60 ps clock slew limit at TT, and the ECO splits each
-such leaf, putting the far half of its sinks on a clock buffer of their own. The ECO then repairs
-slew and capacitance with 2% of margin, setup and hold with 2 ps, on the extracted parasitics that
-sign-off reads, whose constraints carry 38 ps of setup and 8 ps of hold uncertainty.
-With nothing to repair it passes the routed database on unchanged. Otherwise cells that the repair
-left alone are locked during legalisation, and the nets on new, moved or resized cells and on the
-cells beside them, nets that gained or lost a pin, nets whose lower wires pass over a changed cell
-and nets whose wire is split on one of their own pins at a gcell line are routed again. The last
-group stopped R09's detailed route with DRT-1231 (runs/R10_closure.rst). A routing or antenna
-violation left after the ECO's detailed route fails the stage. OpenROAD has no incremental
-detailed route, so any repair costs a detailed route over the whole die (1 h 35 min on fourteen
-threads in R11).
+register clock pins come within 3 ps of the 60 ps clock slew limit at TT; the ECO names them in its
+log and makes no clock net. It repairs slew and capacitance with 2% of margin, setup and hold with
+2 ps, on the extracted parasitics that sign-off reads, whose constraints carry 38 ps of setup and
+8 ps of hold uncertainty. With nothing to repair it passes the routed database on unchanged.
+Otherwise cells that the repair left alone are locked during legalisation, and the nets on new,
+moved or resized cells and on the cells beside them, nets that gained or lost a pin, nets whose
+lower wires pass over a changed cell and nets whose wire is split on one of their own pins at a
+gcell line are routed again. The last group stopped R09's detailed route with DRT-1231
+(runs/R10_closure.rst). A routing or antenna violation left after the ECO's detailed route fails
+the stage. OpenROAD has no incremental detailed route, so any repair costs a detailed route over
+the whole die (1 h 35 min on fourteen threads in R11). A new net that the repair makes (a hold
+buffer's) has no parasitics in that session and is timed without wire until the next extraction.
 
-In R11 this scheme failed in two ways (runs/R11_clean_checkout.rst). The split puts a buffer of up
-to 38 ps into the clock of half a leaf's registers, and the ECO's repair timed the split buffers'
-new nets without any wire, so the registers behind them missed setup and hold after routing. And
-halving a leaf by distance leaves an outlying register, which the tree builder had clustered with
-registers 50 to 140 um away, still far from either buffer. Far register clock pins are to be settled
-at the clock-tree stage instead, by moving them to the nearest leaf of their own branch (a trial is
-in ``runs/trials``), so that the ECO has no clock net to make.
+Up to R11 the ECO split the clock leaves near the slew limit, and in R11 that failed in two ways
+(runs/R11_clean_checkout.rst): the split put a buffer of up to 38 ps into the clock of half a
+leaf's registers, which the repair timed without wire, and halving a leaf by distance left
+outlying registers far from either buffer. The cause is the tree builder, which clusters some
+registers with others 50 to 140 um away. Far register clock pins are therefore settled at the
+clock-tree stage (``flow/cts.tcl``), right after the tree builder: a register clock pin more than
+30 um from its leaf buffer, or on a net of another depth than its branch's leaves, moves to the
+nearest leaf of its own branch (the same clock gate, or the ungated root) whose buffer lies within
+20 um, and pins that no such leaf reaches are gathered, 20 um at most apart, on a new leaf buffer
+at their centre. A new leaf is driven from the net that drives its nearest sibling leaf buffer, so
+that it sits at the same depth, and takes its input one clock buffer higher up while that brings
+its registers nearer the register mean at SS and FF (``u_reset_sync/first_reg``, beside ``rst_n``
+at the north edge, is 154 um from any leaf of the ungated branch). Pins stay in their own gated
+branch, so the scan chains grouped by gated clock hold.
 
 Timing budgets
 --------------

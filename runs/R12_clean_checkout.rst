@@ -58,3 +58,60 @@ moves a new leaf's input one clock buffer up its branch while that brings it nea
 SS and FF and it lies more than 25 ps from it. On R12 one leaf moved up for this reason
 (``first_reg``'s, to ``clknet_0_clk_regs``: -7.2 ps), and one further leaf of the compute stage;
 the eleven new leaves ended 3.9 to 24.0 ps from the register mean at their worse corner.
+   * - detailed route
+     - 22:04
+     - twelve threads from about 19:40; violations 22,230, 3,577, 2,674 and 81 after the first
+       four iterations, none after the last; 744,055 um of wire, 808,013 vias; no antenna
+       violation; 62,156 cells, RVT 91.4%, LVT 8.3%, SLVT 0.3%, 60% utilisation
+
+Extraction before the ECO
+-------------------------
+
+On the extracted routed database (``5_eco_before``, each corner reading the SPEF with
+``read_spef -corner``) setup was -26.8 ps at SS on 7 endpoints (TNS -77.4 ps) and hold -3.8 ps at
+FF on 2 endpoints. The flow's own report of the same database (``5_route_func``, which reads the
+SPEF once for both corners) gave hold -5.7 ps.
+
+- Worst setup path: ``u_update/stale_index[6]_reg`` to ``u_update/head_stale[6]_reg``, the same
+  pair of registers as R11's worst path before its ECO. The launch clock arrives at 480.2 ps and
+  the capture clock at 434.6 ps, so 45.6 ps of the miss is clock skew; the data path is 1,200.9 ps
+  through a fanout tree of BUFx2 and BUFx6f stages and AND/AO stages.
+- Worst hold path at FF: ``scan_in[3]`` to ``u_update/g_base[7].stride[11]_reg/SI`` (-3.8 ps);
+  the input counts from the mean arrival (237.8 ps) and the capture clock arrives at 286.7 ps.
+
+Clock leaves. The extraction session listed no clock leaf whose register clock pin comes within
+3 ps of the 60 ps clock slew limit at TT (R11: six, up to 182.2 ps). A reading of the same
+database and SPEF at SS (a session of its own, not part of the flow) gave the slowest register
+clock pin at 54.5 ps at SS, ``u_update/provider[3]_reg/CLK``, and the port registers' clocks
+against the register mean at SS (440.5 ps): ``u_reset_sync/first_reg`` -24.2 ps (on its new leaf
+``clkleaf_far_3``; R11 +98.5 ps), ``pr_valid_reg`` +16.9 ps, ``rt_ready_reg`` +27.1 ps, and the
+output registers ``pr_block_id[*]`` and ``pr_slot_valid[*]`` on the ``u_lookup/response_clk``
+branch up to +58.2 ps, under the bound of 62.5 ps with 4.3 ps to spare.
+
+Clock tree, routed (``checks/clock_tree.tcl`` on ``5_route.odb`` with ``5_route.spef``; the ECO
+makes no clock net, so the tree is the final one):
+
+.. code-block:: text
+
+   SS registers: 12899 clock pins, 404.7 to 541.2 ps, mean 439.8
+   SS skew, launch later: 118.6 ps, u_update/provider[3]_reg/CLK to u_update/decremented_word[140]_reg/CLK
+   SS skew, capture later: 133.6 ps, u_update/allocated_word[260]_reg/CLK to u_update/tag_hit[2]_reg/CLK
+   SS macro pins: 352.6 to 376.3 ps, lead 63.5 to 87.2 ps
+   FF registers: 12899 clock pins, 219.7 to 315.6 ps, mean 244.0
+   FF skew, capture later: 91.7 ps, u_update/allocated_word[384]_reg/CLK to u_update/provider[3]_reg/CLK
+   FF macro pins: 178.7 to 201.0 ps, lead 43.0 to 65.4 ps
+
+The five latest registers (``u_update/provider[3]_reg``, ``tag_hit[0..2]_reg``, ``base_hit_reg``,
+531.0 to 541.9 ps at SS) share one leaf of the compute stage's gate, ``clknet_leaf_56_u_update/compute1_clk``,
+where the placement estimate had put no register more than 42.4 ps after the mean; they set the register skew,
+which is worse than R11's (111.9 ps at SS). The far clock pin step closed the clock slew class and
+the port register's skew, and did not reduce the register skew.
+
+The ECO
+-------
+
+``flow/eco.tcl`` made no clock net. It repaired setup by 24 threshold swaps (to +5.8 ps on the
+extracted parasitics) and hold by 2 buffers (to +2.2 ps), legalised 26 new, moved or resized cells,
+and routed again 1,257 nets: 297 over changed cells, 147 whose wire is split on a pin at a gcell
+line, and the nets of the changed cells and their neighbours. Its detailed route over the whole die
+on fourteen threads started at about 22:20.

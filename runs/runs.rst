@@ -117,3 +117,12 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0 (router, also after the ECO), signoff drc pass
      - 23,274, 60%
+   * - R12
+     - 35e682e from an empty build folder (``make signoff``), RTL 7f6bcef
+     - routed; in the closure ECO's detailed route when this row was written
+     - -26.8 before the ECO (extracted), +5.8 after its repair on the same parasitics
+     - -0.077 before the ECO
+     - -3.8 at FF before the ECO (extracted), +2.2 after its repair
+     - 0
+     - 0 (router, before the ECO)
+     - 23,253, 60%

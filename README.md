@@ -57,20 +57,28 @@ that rest on the SRAM macros' abstract and typical-only views are estimates.
 | clock tree | register skew at most 62.5 ps at SS and FF, macro pins 25 to 75 ps ahead of the register mean | fails: skew 111.9 ps at SS and 82.9 ps at FF; macro lead 56.2 to 80.6 ps at SS, 37.0 to 59.7 ps at FF | `checks/clock_tree.tcl`, R11 |
 | size | about 50,000 cells | 52,261 after synthesis, 62,420 routed (5,011 hold buffers) | synthesis, R11 |
 
-What is open, with its cause:
+What is open, with its cause (R11, and what run R12 has shown so far):
 
-- Setup, hold and the two clock-pin items. The closure ECO split six clock leaves whose far register clock pins were over
-  the 60 ps clock slew limit at TT, repaired timing on the routed parasitics in which the split
-  buffers' new nets had none, and routed the whole die again. The split buffers add up to 38 ps to
-  the clock of the registers behind them, which the repair did not see: the setup and hold misses
-  end on such registers, one far pin stayed far from its new buffer (84.8 ps of slew at TT), and the
-  reset synchroniser's first stage, at the top edge beside `rst_n`, now hangs on a split buffer at
-  the end of a 138 um clock wire (its clock 98.5 ps after the mean at SS). The far clock pins come from the tree builder's clustering,
-  and a trial on R11's clock-tree database that moves them to the nearest leaf of their own branch
-  cut the pins over the limit from 9 to 2 in the estimate (runs/R11_clean_checkout.rst); it is not
-  yet in the flow.
+- Setup, hold and the two clock-pin items of R11. R11's closure ECO split six clock leaves whose
+  far register clock pins were over the 60 ps clock slew limit at TT, repaired timing on routed
+  parasitics in which the split buffers' new nets had none, and routed the whole die again; the
+  split buffers added up to 38 ps to the clock of the registers behind them, and every R11 miss
+  lies there. The far clock pins come from the tree builder's clustering. Since commit 56dce83 the
+  clock-tree stage settles them (`flow/cts.tcl`; doc/floorplan.rst, Routing and closure) and the
+  ECO makes no clock net.
+- Run R12, `make signoff SIGNOFF_ARGS=--record` on commit 35e682e from an empty build folder
+  ([runs/R12_clean_checkout.rst](runs/R12_clean_checkout.rst)), had not finished at this commit:
+  it was in the closure ECO's detailed route. On its routed and extracted database, before the
+  ECO, no clock leaf was near the clock slew limit (slowest register clock pin 54.5 ps at SS), the
+  reset synchroniser's first register sat 24.2 ps before the register mean at SS (R11: 98.5 ps
+  after), and the port registers lay within 58.2 ps of the mean at SS; setup was -26.8 ps at SS on
+  7 endpoints (45.6 ps of clock skew on the worst) and hold -3.8 ps at FF, which the ECO repaired
+  to +5.8 ps and +2.2 ps on those parasitics (24 threshold swaps, 2 hold buffers). None of this is
+  a sign-off figure until R12's sign-off has run.
 - The clock tree, whose register skew exceeds the bound, most of it inside the larger gated
   branches (three attempts at the clock-tree stage, none adopted, are in runs/R10_closure.rst).
+  R12's routed tree is worse than R11's: 133.6 ps at SS and 91.7 ps at FF, set by one leaf of the
+  compute stage's gate whose five registers arrive 90 to 101 ps after the mean at SS.
 - The floorplan check's utilisation item, which the RTL change after freeze moved to 54.33% with
   the outline held as frozen.
 
@@ -111,9 +119,9 @@ and runs the whole sign-off and the project's own checks.
 | `make model` | the reference model's own tests |
 
 `build/` may be a link to a cache folder. Each stage is redone when the content of its inputs changes.
-`.ci/run` (which calls `make ci`) took 31 minutes on this machine (15 cores, 47 GB) from a fresh
-clone of commit 49ea5fd with an empty HOME, beside other runs (6 passed, 0 failed, the floorplan
-check open as listed in `signoff/pending`), and 25 minutes for commit efce28b alone; most of it is
+`.ci/run` (which calls `make ci`) took 36 minutes on this machine (15 cores, 47 GB) from a fresh
+clone of commit 35e682e with an empty HOME, beside the global route of run R12 (6 passed, 0 failed,
+the floorplan check open as listed in `signoff/pending`), and 25 minutes for commit efce28b alone; most of it is
 synthesis, placement and mutants. `make signoff` took 6 h 41 min (10:01 to 16:43, with a stop of under a minute before the ECO) from a clean checkout (run R11): the
 detailed route on twelve threads 2 h 10 min, and the closure ECO's whole-die route on fourteen threads
 1 h 35 min. Its largest process took 39.2 GB of memory, so a machine for the whole build needs about

@@ -104,8 +104,14 @@ makes no clock net, so the tree is the final one):
 The five latest registers (``u_update/provider[3]_reg``, ``tag_hit[0..2]_reg``, ``base_hit_reg``,
 531.0 to 541.9 ps at SS) share one leaf of the compute stage's gate, ``clknet_leaf_56_u_update/compute1_clk``,
 where the placement estimate had put no register more than 42.4 ps after the mean; they set the register skew,
-which is worse than R11's (111.9 ps at SS). The far clock pin step closed the clock slew class and
-the port register's skew, and did not reduce the register skew.
+which is worse than R11's (111.9 ps at SS). That leaf is not one that the far clock pin step
+touched: its buffer lies within 27 um of its five pins (88 um of wire), but it hangs 71 um from its
+driver at the far end of ``clknet_3_0_0_u_update/compute1_clk``, a net of the gate's third level
+with six pins and 143.7 um of wire, under a second-level net of 253.7 um (read from
+``5_route.odb``). The placement estimate times these upper nets with the tree's mean wire value,
+and the compute stage's gate spreads its registers over about 100 um, so the lateness of this
+branch shows only after routing. The far clock pin step closed the clock slew class and the port
+register's skew, and did not reduce the register skew.
 
 The ECO
 -------

@@ -173,9 +173,10 @@ proc settle_far_clock_pins {} {
         }
       }
       if {$parent eq ""} { error "far clock pins of [clean_name $root] have no leaf of their branch" }
+      # a buffer and its net take different names, since a Verilog module holds both in one name space
       set name clkleaf_far_$made
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::clock_buffers 0]] $name]
-      set leaf [odb::dbNet_create $block $name]
+      set leaf [odb::dbNet_create $block clknet_far_$made]
       $leaf setSigType CLOCK
       [$buffer findITerm A] connect $parent
       [$buffer findITerm Y] connect $leaf
@@ -339,7 +340,7 @@ proc leaf_deviation {leaf} {
   return $worst
 }
 foreach name $new_leaves {
-  set leaf [$block findNet $name]
+  set leaf [[[$block findInst $name] findITerm Y] getNet]
   set input [[$block findInst $name] findITerm A]
   set deviation [leaf_deviation $leaf]
   set level 0

@@ -121,3 +121,22 @@ extracted parasitics) and hold by 2 buffers (to +2.2 ps), legalised 26 new, move
 and routed again 1,257 nets: 297 over changed cells, 147 whose wire is split on a pin at a gcell
 line, and the nets of the changed cells and their neighbours. Its detailed route over the whole die
 on fourteen threads started at about 22:20.
+
+The ECO's detailed route ended at about 00:00 with none of its violations left (6,944, 977, 654
+and 22 after its first four iterations) and no antenna violation. The flow's report of the
+database extracted again after it (``5_eco``) gave setup +4.6 ps at SS and hold -0.3 ps, and
+``make paths`` on the views' SPEF, one corner a session, setup +4.6 ps at SS and hold +2.3 ps at FF
+in ``func`` (4,790 hold buffers in all, 62,158 cells).
+
+A defect of the far clock pin step
+----------------------------------
+
+The step made each new leaf's buffer and its net under one name (``clkleaf_far_0`` to
+``clkleaf_far_10``). OpenDB and the router take that, but a Verilog module holds cells and nets in
+one name space, so the final netlist is not legal Verilog: Verilator stops on it ("Found
+definition of 'clkleaf_far_3' as a CELL but expected a variable"), which failed the project's
+scan shift and idle power checks, and sign-off's ``parasitics`` check found exactly these 11 nets
+without parasitics at every corner. The tree's own buffers made by ``insert_buffer`` get distinct
+names, which is why no earlier run had this. The fix (after R12, in ``flow/cts.tcl``) names the new
+nets ``clknet_far_N``; it changes the clock-tree stage, so every stage from there is to be run
+again, and no run has used it yet.

@@ -119,10 +119,10 @@ standard-cell area that OpenROAD reports, macros included.
      - 23,274, 60%
    * - R12
      - 35e682e from an empty build folder (``make signoff``), RTL 7f6bcef
-     - routed; in the closure ECO's detailed route when this row was written
-     - -26.8 before the ECO (extracted), +5.8 after its repair on the same parasitics
-     - -0.077 before the ECO
-     - -3.8 at FF before the ECO (extracted), +2.2 after its repair
+     - routed, closure ECO, GDS, views, whole sign-off (SIGNOFF FAIL), own checks
+     - -26.8 before the ECO (extracted); setup passes at sign-off (+4.6 in ``make paths``)
+     - -0.077 before the ECO, 0 at sign-off
+     - -9.8 at FF (signoff, extracted; +2.3 in ``make paths``)
      - 0
-     - 0 (router, before the ECO)
+     - 0 (router, also after the ECO), signoff drc pass
      - 23,253, 60%

@@ -67,17 +67,23 @@ What is open, with its cause (R11, and what run R12 has shown so far):
   clock-tree stage settles them (`flow/cts.tcl`; doc/floorplan.rst, Routing and closure) and the
   ECO makes no clock net.
 - Run R12, `make signoff SIGNOFF_ARGS=--record` on commit 35e682e from an empty build folder
-  ([runs/R12_clean_checkout.rst](runs/R12_clean_checkout.rst)), had not finished at this commit:
-  it was in the closure ECO's detailed route. On its routed and extracted database, before the
-  ECO, no clock leaf was near the clock slew limit (slowest register clock pin 54.5 ps at SS), the
-  reset synchroniser's first register sat 24.2 ps before the register mean at SS (R11: 98.5 ps
-  after), and the port registers lay within 58.2 ps of the mean at SS; setup was -26.8 ps at SS on
-  7 endpoints (45.6 ps of clock skew on the worst) and hold -3.8 ps at FF, which the ECO repaired
-  to +5.8 ps and +2.2 ps on those parasitics (24 threshold swaps, 2 hold buffers). None of this is
-  a sign-off figure until R12's sign-off has run.
+  ([runs/R12_clean_checkout.rst](runs/R12_clean_checkout.rst)), ends SIGNOFF FAIL (the command's
+  result is in its record). On its routed, extracted database before the ECO no clock leaf was
+  near the clock slew limit (slowest register clock pin 54.5 ps at SS), the reset synchroniser's
+  first register sat 24.2 ps before the register mean at SS (R11: 98.5 ps after) and the port
+  registers within 58.2 ps of it; the ECO repaired setup -26.8 ps and hold -3.8 ps by 24 threshold
+  swaps and 2 hold buffers without a clock net. Sign-off then failed `parasitics` (the 11 nets of
+  the new clock leaves have none, at every corner) and hold (-9.8 ps at FF, -2.4 ps at TT, on
+  `scan_in[1]` to `u_update/decremented_word[249]_reg/SI`), and listed setup at SS as passing,
+  so that its pending row is to be removed. The cause of the parasitics failure is a defect of
+  the far clock pin step: it gave each new leaf buffer and its net one name, which Verilog does
+  not allow, so the netlist does not load in Verilator (the project's scan shift and idle power
+  checks failed on it) and the extraction lost those nets. `flow/cts.tcl` now names the nets
+  apart; no run has used that yet. R12's hold miss is not explained: `make paths` on the views'
+  SPEF read +2.3 ps at FF on the same database.
 - The clock tree, whose register skew exceeds the bound, most of it inside the larger gated
   branches (three attempts at the clock-tree stage, none adopted, are in runs/R10_closure.rst).
-  R12's routed tree is worse than R11's: 133.6 ps at SS and 91.7 ps at FF, set by one leaf of the
+  R12's routed tree is worse than R11's: 132.7 ps at SS and 91.2 ps at FF (final database), set by one leaf of the
   compute stage's gate whose five registers arrive 90 to 101 ps after the mean at SS.
 - The floorplan check's utilisation item, which the RTL change after freeze moved to 54.33% with
   the outline held as frozen.

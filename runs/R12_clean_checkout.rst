@@ -140,3 +140,45 @@ without parasitics at every corner. The tree's own buffers made by ``insert_buff
 names, which is why no earlier run had this. The fix (after R12, in ``flow/cts.tcl``) names the new
 nets ``clknet_far_N``; it changes the clock-tree stage, so every stage from there is to be run
 again, and no run has used it yet.
+
+Whole sign-off
+--------------
+
+``make signoff`` ended at about 01:12, 7 h 17 min after synthesis began (17:55); the clock-tree
+stage was run twice (18:21 on 56dce83, 18:37 on 35e682e) and the detailed route ran 19:40 to
+22:04, the ECO's 22:23 to 00:00. The command's summary (``--record``; the run's figures are in
+``runs/signoff.csv``, where power and IR have none, since those checks could not run):
+
+.. code-block:: text
+
+   ERROR rtl, structure, crossings, equiv, gatesim (final netlist), power, ir: yosys exited with 1:
+           final.v: ERROR: Cannot add cell `\clkleaf_far_0' because a signal with the same name
+           was already created
+   FAIL  parasitics   0 of 3 items passed: 11 of 64077 loaded nets have no or partial parasitics
+           (clkleaf_far_0 to clkleaf_far_10) at SS, TT and FF
+   FAIL  slack        32 of 37 items passed
+           fail pending/setup/func/SS: nothing fails under the pending row: remove the row
+           fail hold/func/FF and hold/shift/FF: -0.009757 ns, scan_in[1] to
+                u_update/decremented_word[249]_reg/SI; 3 of 27144 endpoints miss
+           fail hold/func/TT and hold/shift/TT: -0.002442 ns, the same path; 1 endpoint
+   FAIL  clocks       10 of 11 items passed
+           fail pending/*: nothing fails under the pending row tennantite_vp:clocks:*: remove the row
+   PASS  electrical 13 of 13, drc, lvs, routing, macros, corners, exceptions, constrained, sdc,
+         goals, mutants, grid, placement, bench, coverage, design, size, lock
+   SIGNOFF FAIL tennantite_vp (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure,
+   crossings, power, ir, parasitics, slack, clocks
+
+Closed in R12: the ``clocks`` class (clock-pin slew at TT and port skew at every corner pass;
+its only failed item is the pending row that R11 left, now removed) and setup (its pending row
+likewise). Open: every check that reads the final netlist, through the naming defect above;
+hold at FF and TT on one scan input path (-9.8 ps), whose sign-off reading differs from the ECO's
+(+2.2 ps) and from ``make paths`` (+2.3 ps) on the same database, not yet explained; the clock
+tree (132.7 ps at SS, 91.2 ps at FF) and the floorplan utilisation, as before.
+
+Own checks: SLVT share pass (195 of 62,158 cells, 0.3%); clock tree fail (above); four-state
+after reset and flow guard pass; floorplan and scan check fail on utilisation only (54.33%);
+scan shift and idle power stopped in Verilator on the netlist (defect above); of the checks on
+their bad inputs (``checks-fail-final``) the scan shift one failed for the same reason, so it did
+not show the check failing on a cut chain. ``make handoff-check``, ``make picture`` and the
+release run were not run on R12; ``doc/layout.png``, ``doc/integration.rst`` and release 1.0
+stay on R11.

@@ -53,7 +53,7 @@ that rest on the SRAM macros' abstract and typical-only views are estimates.
 | SLVT | at most 35% of cells | 0.3% (200 of 62,420) | `checks/slvt_share.py`, R11 |
 | idle power | at most 15% of full load | 4.1% (0.708 of 17.281 mW standard-cell power) | `checks/idle_power.py`, R11 |
 | static IR drop | at most 2% per rail | VDD 0.81%, VSS 0.90% (78.8 mW at TT with the macros' estimate) | signoff `ir`, `power`, R11 |
-| clock pins | clock-pin slew at most 60 ps at TT; port registers within 62.5 ps of the mean | fails: 84.8 ps on one pin; `u_reset_sync/first_reg` 98.5 ps from the mean at SS | signoff `clocks`, R11 |
+| clock pins | clock-pin slew at most 60 ps at TT; port registers within 62.5 ps of the mean | fails in R11: 84.8 ps on one pin; `u_reset_sync/first_reg` 98.5 ps from the mean at SS. Passes in R12 (every item of signoff `clocks`) | signoff `clocks`, R11 and R12 |
 | clock tree | register skew at most 62.5 ps at SS and FF, macro pins 25 to 75 ps ahead of the register mean | fails: skew 111.9 ps at SS and 82.9 ps at FF; macro lead 56.2 to 80.6 ps at SS, 37.0 to 59.7 ps at FF | `checks/clock_tree.tcl`, R11 |
 | size | about 50,000 cells | 52,261 after synthesis, 62,420 routed (5,011 hold buffers) | synthesis, R11 |
 
@@ -67,15 +67,16 @@ What is open, with its cause (R11, and what run R12 has shown so far):
   clock-tree stage settles them (`flow/cts.tcl`; doc/floorplan.rst, Routing and closure) and the
   ECO makes no clock net.
 - Run R12, `make signoff SIGNOFF_ARGS=--record` on commit 35e682e from an empty build folder
-  ([runs/R12_clean_checkout.rst](runs/R12_clean_checkout.rst)), ends SIGNOFF FAIL (the command's
-  result is in its record). On its routed, extracted database before the ECO no clock leaf was
+  ([runs/R12_clean_checkout.rst](runs/R12_clean_checkout.rst)), ended SIGNOFF FAIL with 18
+  checks passed; `clocks` and setup passed apart from their R11 pending rows, which are removed,
+  and every check that reads the final netlist (rtl, structure, crossings, equiv, gatesim, power,
+  ir) stopped on the defect below. On its routed, extracted database before the ECO no clock leaf was
   near the clock slew limit (slowest register clock pin 54.5 ps at SS), the reset synchroniser's
   first register sat 24.2 ps before the register mean at SS (R11: 98.5 ps after) and the port
   registers within 58.2 ps of it; the ECO repaired setup -26.8 ps and hold -3.8 ps by 24 threshold
   swaps and 2 hold buffers without a clock net. Sign-off then failed `parasitics` (the 11 nets of
   the new clock leaves have none, at every corner) and hold (-9.8 ps at FF, -2.4 ps at TT, on
-  `scan_in[1]` to `u_update/decremented_word[249]_reg/SI`), and listed setup at SS as passing,
-  so that its pending row is to be removed. The cause of the parasitics failure is a defect of
+  `scan_in[1]` to `u_update/decremented_word[249]_reg/SI`). The cause of the parasitics failure is a defect of
   the far clock pin step: it gave each new leaf buffer and its net one name, which Verilog does
   not allow, so the netlist does not load in Verilator (the project's scan shift and idle power
   checks failed on it) and the extraction lost those nets. `flow/cts.tcl` now names the nets

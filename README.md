@@ -30,7 +30,10 @@ port register's clock 98.5 ps from the mean at SS (port skew, against 62.5), all
 leaves that the closure ECO split, after it had repaired on figures that did not see the split
 buffers' wires; and the project's clock tree check, whose register skew exceeds the bound. Slew, which failed in R07, passes. The views for integration come
 from R11's final database, that is from a block that is not signed off; release 1.0 is described below.
-`signoff/pending` lists each of these misses with its figure and cause, and the floorplan check's utilisation item; the rows for `slack` and `clocks` were written after R11, whose own run still listed only the clock tree and floorplan items. The design
+The table stays on R11 because R12, the later run on commit 35e682e, could not run the checks that
+read its final netlist (see below); `runs/signoff.csv` holds R12's recorded figures, and
+`signoff/pending` now lists R12's misses with their figures and causes, the clock tree and the
+floorplan check's utilisation item. The design
 is one flat level, `tennantite_vp`. Timing is at SS, 0.63 V, 100 C in `func` unless stated. Figures
 that rest on the SRAM macros' abstract and typical-only views are estimates.
 

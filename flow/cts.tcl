@@ -283,7 +283,11 @@ dict for {name iterms} $macro_nets {
   puts "macro branch $name: [llength $pins] pins in [llength $groups] groups"
 }
 
+# The constraints are read once wire parasitics are there, as sign-off reads them after its
+# SPEF: at_mean_arrival picks the port paths' reference register from the arrivals it sees, and
+# without wires it picked one 12 ps later than the register mean at FF (R12's scan_in[1] hold).
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_repair_mode
 estimate_parasitics -placement
 
@@ -428,7 +432,8 @@ dict for {name iterms} $macro_nets {
   while {[dict get $targets SS] - [dict get $arrivals SS] > 20 && [dict get $targets FF] - [dict get $arrivals FF] > 10 && $trim < 3} {
     set source [$gate_clock getNet]
     set buffer [odb::dbInst_create $block $trim_master ${name}_trim_$trim]
-    set trimmed [odb::dbNet_create $block ${name}_trim_$trim]
+    # the net is named apart from its buffer, since a Verilog module holds both in one name space
+    set trimmed [odb::dbNet_create $block ${name}_trimnet_$trim]
     $trimmed setSigType CLOCK
     $gate_clock disconnect
     [$buffer findITerm A] connect $source

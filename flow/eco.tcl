@@ -4,12 +4,16 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count 14
 open_stage $pnr/5_route.odb
 set ::clock_tree_built 1
-read_repair_mode
 
 # Closure ECO on the routed database: the slew, setup and hold misses that extraction shows
 # after detailed routing are repaired on extracted parasitics, and only the nets whose pins
 # changed are routed again.
 foreach corner {SS FF} { read_spef -corner $corner $pnr/5_route.spef }
+# The constraints come after the parasitics, in sign-off's order: at_mean_arrival picks the
+# port paths' reference register from the arrivals it sees. Read before the SPEF, in R12, it
+# picked one 12 ps later than the mean at FF, and the ECO saw +2.2 ps of hold on scan_in[1]
+# where sign-off read -9.8. With SS and FF loaded it takes the register nearest the mean at both.
+read_repair_mode
 timing_report 5_eco_before
 
 set block [ord::get_db_block]

@@ -5,11 +5,11 @@ source [file join [file dirname [info script]] settings.tcl]
 set stage $::env(STAGE)
 open_stage $pnr/$stage.odb [list TT]
 set ::clock_tree_built 1
-read_mode func
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $pnr/$stage.spef
-# the timer reads the written file, as the ECO session will
+# the timer reads the written file, as the ECO session will, and the constraints after it
 read_spef $pnr/$stage.spef
+read_mode func
 
 # Clock leaves whose slowest register clock pin is near the clock slew limit, which stands at
 # TT (60 ps): the ECO lists them (it makes no clock net).

@@ -4,7 +4,23 @@ set target $pnr
 set database $pnr/6_final.odb
 open_stage $source
 set ::clock_tree_built 1
-read_mode func
+
+# A Verilog module holds cells and wires in one name space, so a cell and a net of one name make
+# a netlist that no reader takes (R12: the new clock leaves). The stage stops on any such name.
+proc shared_names {block} {
+  set nets {}
+  foreach net [$block getNets] { dict set nets [$net getName] 1 }
+  set shared {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $nets [$inst getName]]} { lappend shared [$inst getName] }
+  }
+  return $shared
+}
+set shared [shared_names [ord::get_db_block]]
+if {[llength $shared]} {
+  error "final: [llength $shared] cells share their name with a net: [lrange $shared 0 9]"
+}
+puts "final: no cell shares its name with a net"
 
 # database and DEF before extraction, which drops the router's patches
 write_db $database.next
@@ -16,6 +32,8 @@ write_verilog -include_pwr_gnd $target/final_pg.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $target/6_final.spef
 read_spef $target/6_final.spef
+# constraints after parasitics, in sign-off's order, so that at_mean_arrival sees routed arrivals
+read_mode func
 timing_report 6_final_timing
 report_clock_skew -digits 1
 foreach corner {SS FF} {

@@ -3,8 +3,9 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 open_stage $pnr/6_final.odb [list $corner]
 set ::clock_tree_built 1
-read_mode $mode
+# parasitics before constraints, in sign-off's order, so that at_mean_arrival sees routed arrivals
 read_spef $pnr/views/tennantite_vp_$corner.spef
+read_mode $mode
 
 # worst paths with their clock arrivals, one corner and one mode a session
 set file $reports/6_final_paths_${corner}_$mode.rpt

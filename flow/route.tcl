@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count 12
 open_stage $pnr/4_cts.odb
 set ::clock_tree_built 1
-read_repair_mode
 
 # signals on M2 to M7 and clocks from M4, with M8 and M9 left to the grid
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -21,7 +20,11 @@ set_macro_extension 2
 pin_access
 global_route -congestion_report_file $reports/5_congestion.rpt -congestion_iterations 100 -verbose
 
-# repair on global-route parasitics, each round legalised and rerouted
+# repair on global-route parasitics, each round legalised and rerouted. The constraints are
+# read once those parasitics are there, as sign-off reads them after its SPEF, so that the
+# port paths' reference register (at_mean_arrival) is chosen on routed arrivals.
+estimate_parasitics -global_routing
+read_repair_mode
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental

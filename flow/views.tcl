@@ -9,20 +9,21 @@ open_stage $pnr/6_final.odb [list $corner]
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_mode func
-set_clock_latency -source 0 [all_clocks]
-
-# scan_en is held at 0 in func, which would leave it without an arc. The model frees it, so that
-# the top can time it in its own shift mode.
-unset_case_analysis [get_ports scan_en]
 
 # parasitics and timing model
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $folder/tennantite_vp_$corner.spef
 
 # The timer does not use the extraction until the SPEF is read back. Without it the model is
-# written on pin loads alone, with the clock some 140 ps early at SS.
+# written on pin loads alone, with the clock some 140 ps early at SS. The constraints come after
+# it, in sign-off's order, so that at_mean_arrival picks the port reference on routed arrivals.
 read_spef $folder/tennantite_vp_$corner.spef
+read_mode func
+set_clock_latency -source 0 [all_clocks]
+
+# scan_en is held at 0 in func, which would leave it without an arc. The model frees it, so that
+# the top can time it in its own shift mode.
+unset_case_analysis [get_ports scan_en]
 puts [format "mean register clock arrival %s: %.1f ps" $corner [mean_clock_arrival core_clk]]
 set liberty $folder/tennantite_vp_$corner.lib
 write_timing_model -library_name tennantite_vp_$corner -cell_name tennantite_vp $liberty

@@ -31,9 +31,13 @@ leaves that the closure ECO split, after it had repaired on figures that did not
 buffers' wires; and the project's clock tree check, whose register skew exceeds the bound. Slew, which failed in R07, passes. The views for integration come
 from R11's final database, that is from a block that is not signed off; release 1.0 is described below.
 The table stays on R11 because R12, the later run on commit 35e682e, could not run the checks that
-read its final netlist (see below); `runs/signoff.csv` holds R12's recorded figures, and
-`signoff/pending` now lists R12's misses with their figures and causes, the clock tree and the
-floorplan check's utilisation item. The design
+read its final netlist (see below); `runs/signoff.csv` holds R12's recorded figures. Run R13
+(`make signoff SIGNOFF_ARGS=--record` on commit dceb8e7, record
+[runs/R13_signoff.rst](runs/R13_signoff.rst)) fixes R12's two causes, the clock leaves' names and
+the order in which the flow reads constraints and parasitics; at the time of this commit it has
+passed its closure ECO (setup +0.8 ps at SS, hold +2.9 ps at FF on the flow's extraction, no router
+violation) and its sign-off step has not ended. `signoff/pending` holds only the clock tree and the
+floorplan check's utilisation item, since R13's sign-off step reads it. The design
 is one flat level, `tennantite_vp`. Timing is at SS, 0.63 V, 100 C in `func` unless stated. Figures
 that rest on the SRAM macros' abstract and typical-only views are estimates.
 

@@ -98,3 +98,37 @@ report of the database extracted again after it (``5_eco``, constraints read bef
 parasitics, see above) gave setup +0.8 ps at SS on the same pair of registers and hold +2.9 ps;
 the final stage read the same and found no cell named like a net (``final: no cell shares its
 name with a net``). 62,452 cells, RVT 91.4%, LVT 8.2%, SLVT 0.4%, 60% utilisation.
+
+Final database
+--------------
+
+``make paths`` (the views' SPEF, one corner and one mode a session, constraints after the
+parasitics): setup +0.8 ps at SS and hold +17.5 ps at SS in ``func``, setup +325.9 ps and hold
++2.9 ps at FF in ``func``; in ``shift`` hold +59.2 ps at SS and +17.4 ps at FF. 5,123 hold buffers
+in all (R12: 4,790).
+
+Worst setup path at SS in ``func`` (``6_final_paths_SS_func.rpt``, excerpt):
+
+.. code-block:: text
+
+   Startpoint: u_update/stale_index[5]_reg   Endpoint: u_update/head_stale[0]_reg
+     477.8 ^ u_update/stale_index[5]_reg/CLK   launch clock, through delaybuf_36/37_core_clk
+     630.3 v u_update/stale_index[5]_reg/QN    152.5 ps into a fanout of 11
+    1650.3 v u_update/head_stale[0]_reg/D      data path 1,172.5 ps (fanout tree, AND/AO stages)
+    1681.7 ^ u_update/head_stale[0]_reg/CLK    capture clock 431.7 ps after the edge
+           -38.0 clock uncertainty, -26.3 library setup, +33.7 clock reconvergence
+       0.8 slack (MET)
+
+Worst hold path at FF in ``func`` (``6_final_paths_FF_func.rpt``, excerpt):
+
+.. code-block:: text
+
+   Startpoint: u_update/allocated_word[393]_reg   Endpoint: u_update/decremented_word[393]_reg/D
+     211.9 ^ allocated_word[393]_reg/CLK   launch clock, u_update/head_clk branch
+     249.4 ^ allocated_word[393]_reg/QN
+     266.0 ^ hold13165/Y                   hold buffer
+     305.5 v decremented_word[393]_reg/D   through NAND2, OA211, AO21
+     298.6 ^ decremented_word[393]_reg/CLK capture clock, u_update/u_words_gate branch;
+                                           its leaf clkbuf_leaf_0 adds 67.9 ps
+           +8.0 uncertainty, -8.1 clock reconvergence, +4.1 library hold
+       2.9 slack (MET)

@@ -9,7 +9,7 @@ valid/ready link, and the block trains its tables in cycles that lookups leave f
 level, `tennantite_vp`, on ASAP7 at 800 MHz with ten single-port SRAM macros of the new SRAM release,
 which withdraws the 256x256 macro.
 
-![routed layout of run R11](doc/layout.png)
+![routed layout of run R13](doc/layout.png)
 
 The RTL was frozen at commit f34cdb1. One change was made after freeze, at commit 7f6bcef, for
 findings R2-1 and R2-2 of the review of the design changes (specification, section RTL freeze). The
@@ -36,7 +36,13 @@ read its final netlist (see below); `runs/signoff.csv` holds R12's recorded figu
 [runs/R13_signoff.rst](runs/R13_signoff.rst)) fixes R12's two causes, the clock leaves' names and
 the order in which the flow reads constraints and parasitics; at the time of this commit it has
 passed its closure ECO (setup +0.8 ps at SS, hold +2.9 ps at FF on the flow's extraction, no router
-violation) and its sign-off step has not ended. `signoff/pending` holds only the clock tree and the
+violation), and its sign-off step had passed 23 checks (slack 36 of 36 items, parasitics,
+equiv, gatesim, rtl, structure, crossings, power, ir, drc, lvs, routing among them) and had not
+ended. Of the project's own checks on R13, scan shift (8 chains, 12,899 flip-flops) and SLVT
+share (0.4%) pass, the clock tree fails as in R12 (132.7 ps at SS, 91.2 ps at FF), and the
+model's port timing differs from the block's by 48.9 ps on `pr_value[469]` hold at SS against
+the check's 47.6 ps (`make handoff-check`; FF passes, +26.5 ps against 30.7). The layout
+picture is R13's final database. `signoff/pending` holds only the clock tree and the
 floorplan check's utilisation item, since R13's sign-off step reads it. The design
 is one flat level, `tennantite_vp`. Timing is at SS, 0.63 V, 100 C in `func` unless stated. Figures
 that rest on the SRAM macros' abstract and typical-only views are estimates.

@@ -132,3 +132,30 @@ Worst hold path at FF in ``func`` (``6_final_paths_FF_func.rpt``, excerpt):
                                            its leaf clkbuf_leaf_0 adds 67.9 ps
            +8.0 uncertainty, -8.1 clock reconvergence, +4.1 library hold
        2.9 slack (MET)
+
+Whole sign-off
+--------------
+
+The sign-off step started at about 07:00 and ended after 2,377 s (``--record``; the run's figures
+are in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF PASS tennantite_vp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.000826 hold_slack_ns=0.002919 power_mw=78.857 synth_cells=52251
+            die_area_um2=39594 wire_length_um=7.4223e+05 timed_endpoints=55365
+
+Every class passed, slack with 36 of 36 items. Closed by R13: the checks that read the final
+netlist (rtl, structure, crossings, equiv, gatesim, power, ir), parasitics and hold; their
+rows were taken out of ``signoff/pending`` before the sign-off step (commit b90a9e9).
+
+Own checks (``make signoff`` exits 1 on the two that fail): scan shift pass (8 chains, 12,899
+flip-flops, lengths 1613 1612 1614 1612 1612 1612 1612 1612); idle power pass; SLVT share pass
+(229 of 62,452 cells, 0.4%); four-state and flow guard pass; clock tree fail, as in R12
+(register skew 132.7 ps at SS and 91.2 ps at FF, macro lead 63.7 to 87.4 ps at SS and 42.9 to
+65.3 ps at FF; the tree is R12's, since the clock-tree stage made the same tree); floorplan check
+fail on utilisation only (54.33%). Every check of ``checks-fail-final`` failed on its bad input
+as it should. ``make handoff-check``: LEF and the three Liberty files load; the port comparison
+fails at SS (4 port checks more than 47.6 ps apart, largest +48.9 ps on ``pr_value[469]`` hold)
+and passes at FF (largest +26.5 ps against 30.7; run by hand after the SS failure stopped the
+target's loop). The release run (``signoff run --release``) was not made on R13.

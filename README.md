@@ -21,29 +21,17 @@ are in [doc/floorplan.rst](doc/floorplan.rst). The review findings and the tests
 
 ## Targets and results
 
-**The design is not signed off.** The figures below come from run R11, `make signoff` from a clean
-checkout of commit 08398d9 (RTL 7f6bcef), whose record is
-[runs/R11_clean_checkout.rst](runs/R11_clean_checkout.rst): SIGNOFF FAIL, with 25 checks passed and `slack` and `clocks` failed. Its misses are setup
-at SS (-15.6 ps on 2 endpoints), hold at SS, TT and FF (worst -9.9 ps at FF on 7 scan-shift
-endpoints), one register clock pin over the clock slew limit (84.8 ps at TT against 60) and one
-port register's clock 98.5 ps from the mean at SS (port skew, against 62.5), all four at clock
-leaves that the closure ECO split, after it had repaired on figures that did not see the split
-buffers' wires; and the project's clock tree check, whose register skew exceeds the bound. Slew, which failed in R07, passes. The views for integration come
-from R11's final database, that is from a block that is not signed off; release 1.0 is described below.
-The table stays on R11 because R12, the later run on commit 35e682e, could not run the checks that
-read its final netlist (see below); `runs/signoff.csv` holds R12's recorded figures. Run R13
-(`make signoff SIGNOFF_ARGS=--record` on commit dceb8e7, record
-[runs/R13_signoff.rst](runs/R13_signoff.rst)) fixes R12's two causes, the clock leaves' names and
-the order in which the flow reads constraints and parasitics; at the time of this commit it has
-passed its closure ECO (setup +0.8 ps at SS, hold +2.9 ps at FF on the flow's extraction, no router
-violation), and its sign-off step had passed 23 checks (slack 36 of 36 items, parasitics,
-equiv, gatesim, rtl, structure, crossings, power, ir, drc, lvs, routing among them) and had not
-ended. Of the project's own checks on R13, scan shift (8 chains, 12,899 flip-flops) and SLVT
-share (0.4%) pass, the clock tree fails as in R12 (132.7 ps at SS, 91.2 ps at FF), and the
-model's port timing differs from the block's by 48.9 ps on `pr_value[469]` hold at SS against
-the check's 47.6 ps (`make handoff-check`; FF passes, +26.5 ps against 30.7). The layout
-picture is R13's final database. `signoff/pending` holds only the clock tree and the
-floorplan check's utilisation item, since R13's sign-off step reads it. The design
+**Run R13 gave SIGNOFF PASS at `tennantite_vp`** (28 checks passed; `make signoff
+SIGNOFF_ARGS=--record` on commit dceb8e7, RTL 7f6bcef, record
+[runs/R13_signoff.rst](runs/R13_signoff.rst); its figures are in `runs/signoff.csv`: setup
++0.8 ps at SS, hold +2.9 ps, 78.9 mW). R13 kept R12's synthesis to placement from the build
+folder, whose inputs it does not change, and ran again from the clock tree. Open: the project's
+own clock tree check (register skew 132.7 ps at SS and 91.2 ps at FF against 62.5), the
+floorplan check's utilisation item (54.33%), and the hand-off port comparison at SS (48.9 ps
+against the check's 47.6 ps); these are in `signoff/pending` or below. The release run on R13's
+build was not made: release 1.0 (below) still rests on R11 and is not signed off, and
+`doc/integration.rst` and the views it describes still carry R11's figures. **The table below is
+still R11's** and has not yet been brought to R13. The design
 is one flat level, `tennantite_vp`. Timing is at SS, 0.63 V, 100 C in `func` unless stated. Figures
 that rest on the SRAM macros' abstract and typical-only views are estimates.
 

@@ -126,3 +126,12 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0 (router, also after the ECO), signoff drc pass
      - 23,253, 60%
+   * - R13
+     - dceb8e7 (``make signoff``; synthesis to placement kept from R12's build, same inputs), RTL 7f6bcef
+     - routed, closure ECO, GDS, views, whole sign-off (SIGNOFF PASS), own checks
+     - -26.1 before the ECO (extracted); +0.8 at sign-off
+     - -0.060 before the ECO, 0 at sign-off
+     - +2.9 at sign-off
+     - 0
+     - 0 (router, also after the ECO), signoff drc pass
+     - 23,274, 60%

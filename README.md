@@ -23,72 +23,61 @@ are in [doc/floorplan.rst](doc/floorplan.rst). The review findings and the tests
 
 **Run R13 gave SIGNOFF PASS at `tennantite_vp`** (28 checks passed; `make signoff
 SIGNOFF_ARGS=--record` on commit dceb8e7, RTL 7f6bcef, record
-[runs/R13_signoff.rst](runs/R13_signoff.rst); its figures are in `runs/signoff.csv`: setup
-+0.8 ps at SS, hold +2.9 ps, 78.9 mW). R13 kept R12's synthesis to placement from the build
-folder, whose inputs it does not change, and ran again from the clock tree. Open: the project's
-own clock tree check (register skew 132.7 ps at SS and 91.2 ps at FF against 62.5), the
-floorplan check's utilisation item (54.33%), and the hand-off port comparison at SS (48.9 ps
-against the check's 47.6 ps); these are in `signoff/pending` or below. The release run on R13's
-build was not made: release 1.0 (below) still rests on R11 and is not signed off, and
-`doc/integration.rst` and the views it describes still carry R11's figures. **The table below is
-still R11's** and has not yet been brought to R13. The design
-is one flat level, `tennantite_vp`. Timing is at SS, 0.63 V, 100 C in `func` unless stated. Figures
-that rest on the SRAM macros' abstract and typical-only views are estimates.
+[runs/R13_signoff.rst](runs/R13_signoff.rst); its figures are in `runs/signoff.csv`). R13 kept
+R12's synthesis to placement from the build folder, whose inputs it does not change, and ran again
+from the clock tree. Run R14, `make signoff SIGNOFF_ARGS=--record` on commit 856e4c5 (RTL
+7f6bcef) from an empty build folder in a clean checkout, started at 13:12 and is in progress; it
+is the run that release 1.0 is to rest on. Open: the project's own clock tree check (register
+skew 132.7 ps at SS and 91.2 ps at FF against 62.5), the floorplan check's utilisation item
+(54.33%) and the hand-off port comparison at SS (48.9 ps against the check's 47.6 ps); these
+are in `signoff/pending` and below. The release run (`signoff run --release`) has not been made
+on a signed-off build: release 1.0 (below) still rests on R11 and is not signed off, and
+`doc/integration.rst` and the views it describes carry R11's figures.
+
+The design is one flat level, `tennantite_vp`. Timing is at SS, 0.63 V, 100 C in `func` unless
+stated. Figures that rest on the SRAM macros' abstract and typical-only views are estimates. Each
+row names the run that gave its figure; "pass" without a figure means that the run's record kept
+only the verdict of that check.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 800 MHz at SS with 5% OCV, hold at SS, TT and FF | fails: setup -15.6 ps at SS (2 endpoints), hold -9.9 ps at FF, -8.0 ps at SS, -5.9 ps at TT | signoff `slack`, R11 |
-| scan shift | 100 MHz | setup passes; hold fails on the same scan-shift pairs as in `func` (-9.9 ps at FF) | signoff `slack`, R11 |
-| uncertainty, derates | setup 38 ps, hold 8 ps, 5% OCV, 10% on typical-only macros | as specified | signoff `sdc` |
-| port budgets | lookup in 500 ps, retire and flush in 560 ps, outputs 625 ps, scan 5 ns | from the mean clock arrival, met | signoff `sdc`, `slack`, R11 |
-| latency | at most 5 cycles | 4 cycles | bench `workload`, `FIGURE lookup_latency_cycles` |
-| throughput | one block of eight predictions per cycle | 1.0000 blocks per cycle over 2,500 sustained cycles | bench `workload` |
-| prediction | cycle for cycle with the reference model | 15 of 15 bench items on the RTL, 24 of 24 gate-level runs on the synthesised and final netlists | signoff `bench`, `gatesim`, R11 |
-| equivalence | netlist equal to the RTL | `equiv` and `rtl` pass | signoff, R11 |
-| coverage | 90% of lines and branches | 100% and 100%, no exclusion | signoff `coverage`, R11 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor, 104, is argued equivalent in runs/R10) | signoff `mutants`, R11 |
-| outline | rectangle 1.4:1, 53% at RTL freeze | core 232.848 x 166.320 um, die 235.008 x 168.480 um (1.395:1); 54.33% at the floorplan with the RTL change after freeze (open; 52.66% with the frozen RTL, R07) | floorplan check, R11 |
-| layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, grid to M9 | signoff `routing`, floorplan check |
-| layout | routed, DRC and LVS clean | routing, drc (82 of 408 windows) and lvs pass; 0 router violations after the ECO | signoff, R11 |
-| electrical | Liberty and SDC slew, capacitance, fanout; a buffer at each port | pass (13 of 13 items) | signoff `electrical`, R11 |
-| SLVT | at most 35% of cells | 0.3% (200 of 62,420) | `checks/slvt_share.py`, R11 |
-| idle power | at most 15% of full load | 4.1% (0.708 of 17.281 mW standard-cell power) | `checks/idle_power.py`, R11 |
-| static IR drop | at most 2% per rail | VDD 0.81%, VSS 0.90% (78.8 mW at TT with the macros' estimate) | signoff `ir`, `power`, R11 |
-| clock pins | clock-pin slew at most 60 ps at TT; port registers within 62.5 ps of the mean | fails in R11: 84.8 ps on one pin; `u_reset_sync/first_reg` 98.5 ps from the mean at SS. Passes in R12 (every item of signoff `clocks`) | signoff `clocks`, R11 and R12 |
-| clock tree | register skew at most 62.5 ps at SS and FF, macro pins 25 to 75 ps ahead of the register mean | fails: skew 111.9 ps at SS and 82.9 ps at FF; macro lead 56.2 to 80.6 ps at SS, 37.0 to 59.7 ps at FF | `checks/clock_tree.tcl`, R11 |
-| size | about 50,000 cells | 52,261 after synthesis, 62,420 routed (5,011 hold buffers) | synthesis, R11 |
+| clock | 800 MHz at SS with 5% OCV, hold at SS, TT and FF | setup +0.8 ps at SS; hold +2.9 ps (worst over the corners, at FF) | signoff `slack` (36 of 36 items), R13 |
+| scan shift | 100 MHz | passes; hold +59.2 ps at SS and +17.4 ps at FF in `shift` | signoff `slack`, R13; `make paths`, R13 |
+| uncertainty, derates | setup 38 ps, hold 8 ps, 5% OCV, 10% on typical-only macros | as specified | signoff `sdc`, R13 |
+| port budgets | lookup in 500 ps, retire and flush in 560 ps, outputs 625 ps, scan 5 ns | from the mean clock arrival, met | signoff `sdc`, `slack`, R13 |
+| latency | at most 5 cycles | 4 cycles | bench `workload`, `FIGURE lookup_latency_cycles`, R13 |
+| throughput | one block of eight predictions per cycle | 1.0000 blocks per cycle over 2,500 sustained cycles | bench `workload`, R13 |
+| prediction | cycle for cycle with the reference model | 15 of 15 bench items on the RTL; gate-level runs on the synthesised and final netlists pass | signoff `bench`, `gatesim`, R13 |
+| equivalence | netlist equal to the RTL | `equiv` and `rtl` pass | signoff, R13 |
+| coverage | 90% of lines and branches | 100% and 100%, no exclusion | signoff `coverage`, R13 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor, 104, is argued equivalent in runs/R10) | signoff `mutants`, R13 |
+| outline | rectangle 1.4:1, 53% at RTL freeze | core 232.848 x 166.320 um, die 235.008 x 168.480 um (1.395:1, 39,594 um2 against the goal of 39,595); 54.33% at the floorplan with the RTL change after freeze (open; 52.66% with the frozen RTL, R07) | floorplan check and signoff `goals`, R13 |
+| layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, grid to M9 | signoff `routing`, floorplan check, R13 |
+| layout | routed, DRC and LVS clean | routing, drc and lvs pass; 0 router violations after the ECO; 742,229 um of wire | signoff, R13 |
+| electrical | Liberty and SDC slew, capacitance, fanout; a buffer at each port | pass | signoff `electrical`, R13 |
+| SLVT | at most 35% of cells | 0.4% (229 of 62,452) | `checks/slvt_share.py`, R13 |
+| idle power | at most 15% of full load | pass (R11: 4.1%, 0.708 of 17.281 mW standard-cell power) | `checks/idle_power.py`, R13 and R11 |
+| power | (estimate) | 78.9 mW at TT with the macros' estimate | signoff `power`, R13 |
+| static IR drop | at most 2% per rail | pass (R11: VDD 0.81%, VSS 0.90%) | signoff `ir`, R13 and R11 |
+| clock pins | clock-pin slew at most 60 ps at TT; port registers within 62.5 ps of the mean | pass | signoff `clocks`, R13 |
+| clock tree | register skew at most 62.5 ps at SS and FF, macro pins 25 to 75 ps ahead of the register mean | fails: skew 132.7 ps at SS and 91.2 ps at FF; macro lead 63.7 to 87.4 ps at SS, 42.9 to 65.3 ps at FF | `checks/clock_tree.tcl`, R13 |
+| size | about 50,000 cells | 52,251 after synthesis, 62,452 routed (5,123 hold buffers) | synthesis and `make paths`, R13 |
 
-What is open, with its cause (R11, and what run R12 has shown so far):
+What is open, with its cause:
 
-- Setup, hold and the two clock-pin items of R11. R11's closure ECO split six clock leaves whose
-  far register clock pins were over the 60 ps clock slew limit at TT, repaired timing on routed
-  parasitics in which the split buffers' new nets had none, and routed the whole die again; the
-  split buffers added up to 38 ps to the clock of the registers behind them, and every R11 miss
-  lies there. The far clock pins come from the tree builder's clustering. Since commit 56dce83 the
-  clock-tree stage settles them (`flow/cts.tcl`; doc/floorplan.rst, Routing and closure) and the
-  ECO makes no clock net.
-- Run R12, `make signoff SIGNOFF_ARGS=--record` on commit 35e682e from an empty build folder
-  ([runs/R12_clean_checkout.rst](runs/R12_clean_checkout.rst)), ended SIGNOFF FAIL with 18
-  checks passed; `clocks` and setup passed apart from their R11 pending rows, which are removed,
-  and every check that reads the final netlist (rtl, structure, crossings, equiv, gatesim, power,
-  ir) stopped on the defect below. On its routed, extracted database before the ECO no clock leaf was
-  near the clock slew limit (slowest register clock pin 54.5 ps at SS), the reset synchroniser's
-  first register sat 24.2 ps before the register mean at SS (R11: 98.5 ps after) and the port
-  registers within 58.2 ps of it; the ECO repaired setup -26.8 ps and hold -3.8 ps by 24 threshold
-  swaps and 2 hold buffers without a clock net. Sign-off then failed `parasitics` (the 11 nets of
-  the new clock leaves have none, at every corner) and hold (-9.8 ps at FF, -2.4 ps at TT, on
-  `scan_in[1]` to `u_update/decremented_word[249]_reg/SI`). The cause of the parasitics failure is a defect of
-  the far clock pin step: it gave each new leaf buffer and its net one name, which Verilog does
-  not allow, so the netlist does not load in Verilator (the project's scan shift and idle power
-  checks failed on it) and the extraction lost those nets. `flow/cts.tcl` now names the nets
-  apart; no run has used that yet. R12's hold miss is not explained: `make paths` on the views'
-  SPEF read +2.3 ps at FF on the same database.
 - The clock tree, whose register skew exceeds the bound, most of it inside the larger gated
   branches (three attempts at the clock-tree stage, none adopted, are in runs/R10_closure.rst).
-  R12's routed tree is worse than R11's: 132.7 ps at SS and 91.2 ps at FF (final database), set by one leaf of the
-  compute stage's gate whose five registers arrive 90 to 101 ps after the mean at SS.
+  R13's tree is R12's: 132.7 ps at SS and 91.2 ps at FF on the final database, set by one leaf of
+  the compute stage's gate whose five registers arrive 90 to 101 ps after the mean at SS
+  (runs/R12_clean_checkout.rst). The best figure, 105.8 ps at SS, is R07's, on the RTL before
+  the change after freeze. Setup and hold close at sign-off in spite of it, with 5,123 hold
+  buffers and the closure ECO.
 - The floorplan check's utilisation item, which the RTL change after freeze moved to 54.33% with
-  the outline held as frozen.
+  the outline held at the locked die area goal.
+- The hand-off port comparison at SS: the timing model reads `pr_value[469]` hold 48.9 ps later
+  than the block's own netlist and SPEF, against 47.6 ps (10% of the clock insertion) that the
+  model's construction explains; FF passes (doc/integration.rst, Timing model accuracy).
+- Release 1.0 on a signed-off build (below).
 
 ## Release 1.0
 

@@ -116,12 +116,15 @@ and runs the whole sign-off and the project's own checks.
 | `make model` | the reference model's own tests |
 
 `build/` may be a link to a cache folder. Each stage is redone when the content of its inputs changes.
-`.ci/run` (which calls `make ci`) took 36 minutes on this machine (15 cores, 47 GB) from a fresh
-clone of commit 35e682e with an empty HOME, beside the global route of run R12 (6 passed, 0 failed,
-the floorplan check open as listed in `signoff/pending`), and 25 minutes for commit efce28b alone; most of it is
-synthesis, placement and mutants. `make signoff` took 6 h 41 min (10:01 to 16:43, with a stop of under a minute before the ECO) from a clean checkout (run R11): the
-detailed route on twelve threads 2 h 10 min, and the closure ECO's whole-die route on fourteen threads
-1 h 35 min. Its largest process took 39.2 GB of memory, so a machine for the whole build needs about
+`.ci/run` (which calls `make ci`) took 16 minutes on this machine (15 cores, 47 GB) from a fresh
+clone of commit 856e4c5 with an empty HOME, beside the synthesis and placement of run R14 (6
+passed, 0 failed, the floorplan check open as listed in `signoff/pending`); most of it is
+synthesis, placement and mutants. `make signoff` took 6 h 41 min from a clean checkout in run R11
+(the detailed route on twelve threads 2 h 10 min, the closure ECO's whole-die route on fourteen
+threads 1 h 35 min). In R13 the stages from the clock tree to the end of the sign-off step took
+5 h 23 min (detailed route 1 h 48 min, the ECO's route 1 h 15 min); in R14, from an empty build
+folder, synthesis took under a minute and the floorplan, grid and placement 15 minutes. The
+largest process of a whole build took 39.2 GB of memory (R11), so a machine for it needs about
 48 GB and should run nothing else beside the detailed routes.
 
 ## Tools

@@ -48,6 +48,88 @@ foreach name [split [string trim [read $slow]] "\n"] {
   puts "eco: clock leaf $name is near the TT clock slew limit; the ECO does not split clock leaves"
 }
 close $slow
+
+# Registers on port paths must clock within 5% of the period (62.5 ps) of the mean register
+# arrival at every corner (signoff help timing, clocks). In R14 the head of scan chain 0,
+# u_update/decremented_word[505]_reg, sat 64.6 ps after the mean at SS: its leaf buffer
+# clkbuf_leaf_18_u_update/u_words_gate/gated_clk hangs at the end of a long wire from its parent,
+# and its 13 registers arrive about 110 ps after the parent's output. A late port register gets
+# the low-threshold twin of the buffer that drives its clock pin, which has the same footprint
+# and pins; on R14's final database that brought the register 23 ps earlier at SS. The bound is
+# aimed at with 12.5 ps to spare, for the reroute of the changed cells' nets, at SS and FF (the
+# corners loaded here; TT lies between them). An early port register, or one whose clock driver
+# is no buffer, is listed and left to sign-off.
+set port_skew_target 50.0
+proc port_registers {} {
+  set registers {}
+  foreach inst [all_registers -cells] { dict set registers [get_full_name $inst] 1 }
+  set found {}
+  foreach port [get_ports -filter "direction == input"] {
+    # clk is the clock, and scan_en is held at 0 in func, where the bound applies
+    if {[get_name $port] in {clk scan_en}} continue
+    foreach pin [get_fanout -from $port -flat -endpoints_only] {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $registers $name]} { dict set found $name 1 }
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    foreach pin [get_fanin -to $port -flat -startpoints_only] {
+      if {[get_property $pin is_port]} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $registers $name]} { dict set found $name 1 }
+    }
+  }
+  return [dict keys $found]
+}
+# {register {corner offset_ps}} for the port registers further than the target from the mean
+proc port_skew_outliers {registers target} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  if {[dict size $means] == 0} { error "eco: no propagated register clock arrivals" }
+  set outliers {}
+  set counted 0
+  dict for {pin corners} $pins {
+    set register [get_full_name [$pin instance]]
+    if {$register ni $registers} continue
+    incr counted
+    dict for {corner time} $corners {
+      set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+      if {abs($offset) > $target} { dict set outliers $register $corner $offset }
+    }
+  }
+  if {$counted != [llength $registers]} { error "eco: $counted of [llength $registers] port registers have a clock arrival" }
+  return $outliers
+}
+set registers [port_registers]
+set outliers [port_skew_outliers $registers $port_skew_target]
+puts "eco: [llength $registers] port registers, [dict size $outliers] more than $port_skew_target ps from the mean"
+set swapped {}
+dict for {register corners} $outliers {
+  puts "eco: port register $register: [dict map {corner offset} $corners {format %+.1f $offset}]"
+  set late 0
+  dict for {corner offset} $corners { if {$offset > 0} { set late 1 } }
+  set inst [$block findInst $register]
+  if {$inst eq "NULL"} { error "eco: port register $register not in the database" }
+  set driver NULL
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  set master [expr {$driver eq "NULL" ? "" : [[$driver getInst] getMaster]}]
+  if {!$late || $master eq "" || ![regexp {^(BUF\w+_ASAP7_75t_)R$} [$master getName] -> stem]} {
+    puts "eco: port register $register left as it is (early, or its clock driver is no RVT buffer)"
+    continue
+  }
+  set faster [[ord::get_db] findMaster ${stem}L]
+  if {$faster eq "NULL"} { error "eco: no master ${stem}L" }
+  [$driver getInst] swapMaster $faster
+  lappend swapped [[$driver getInst] getName]
+  puts "eco: clock driver [[$driver getInst] getName] of $register to ${stem}L"
+}
+if {[llength $swapped]} {
+  dict for {register corners} [port_skew_outliers $registers $port_skew_target] {
+    puts "eco: port register $register still [dict map {corner offset} $corners {format %+.1f $offset}]"
+  }
+}
+
 # The ECO reads the parasitics that sign-off reads, so it repairs against the limits themselves,
 # with 2% for rounding. Any repair costs a detailed route over the whole die.
 repair_design -slew_margin 2 -cap_margin 2

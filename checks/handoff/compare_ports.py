@@ -3,10 +3,15 @@ import csv
 import math
 import re
 
-# The model's arcs carry no derates, and each output has one clock-to-output table for early and
-# late paths alike. Against the block's own timing with 5% early and late derates, that leaves out
-# up to 10% of the clock insertion (the model's max_clock_tree_path). A larger difference is a
-# fault of the model.
+# The model's arcs carry no derates; the top derates them as any cell's (on R14's views the
+# SS arc of pr_value[469] read 0.95 and 1.05 times its table at the top). Each output has one
+# clock-to-output table, the late analysis's delay, which early analysis uses too, and each input
+# one setup and one hold margin. The block's own early analysis propagates smaller slews and the
+# smaller pin capacitances through its ten clock stages and the port path: on R14 at SS the
+# early launch of pr_value[469]_reg came 27 ps earlier than the late one beyond the derates.
+# The allowance is 10% of the clock insertion (the model's max_clock_tree_path); it is an
+# allowance of the project, not a bound derived from those two effects. A larger difference is
+# taken as a fault of the model.
 SPREAD = 0.10
 
 # rst_n is bounded by a max delay that ignores clock latency, which a model arc cannot carry, and

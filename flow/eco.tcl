@@ -60,6 +60,7 @@ close $slow
 # corners loaded here; TT lies between them). An early port register, or one whose clock driver
 # is no buffer, is listed and left to sign-off.
 set port_skew_target 50.0
+# {name instance} of the registers on port paths
 proc port_registers {} {
   set registers {}
   foreach inst [all_registers -cells] { dict set registers [get_full_name $inst] 1 }
@@ -68,18 +69,20 @@ proc port_registers {} {
     # clk is the clock, and scan_en is held at 0 in func, where the bound applies
     if {[get_name $port] in {clk scan_en}} continue
     foreach pin [get_fanout -from $port -flat -endpoints_only] {
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if {[dict exists $registers $name]} { dict set found $name 1 }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[dict exists $registers $name]} { dict set found $name $cell }
     }
   }
   foreach port [get_ports -filter "direction == output"] {
     foreach pin [get_fanin -to $port -flat -startpoints_only] {
       if {[get_property $pin is_port]} continue
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if {[dict exists $registers $name]} { dict set found $name 1 }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[dict exists $registers $name]} { dict set found $name $cell }
     }
   }
-  return [dict keys $found]
+  return $found
 }
 # {register {corner offset_ps}} for the port registers further than the target from the mean
 proc port_skew_outliers {registers target} {
@@ -89,25 +92,25 @@ proc port_skew_outliers {registers target} {
   set counted 0
   dict for {pin corners} $pins {
     set register [get_full_name [$pin instance]]
-    if {$register ni $registers} continue
+    if {![dict exists $registers $register]} continue
     incr counted
     dict for {corner time} $corners {
       set offset [expr {($time - [dict get $means $corner]) * 1e12}]
       if {abs($offset) > $target} { dict set outliers $register $corner $offset }
     }
   }
-  if {$counted != [llength $registers]} { error "eco: $counted of [llength $registers] port registers have a clock arrival" }
+  if {$counted != [dict size $registers]} { error "eco: $counted of [dict size $registers] port registers have a clock arrival" }
   return $outliers
 }
 set registers [port_registers]
 set outliers [port_skew_outliers $registers $port_skew_target]
-puts "eco: [llength $registers] port registers, [dict size $outliers] more than $port_skew_target ps from the mean"
+puts "eco: [dict size $registers] port registers, [dict size $outliers] more than $port_skew_target ps from the mean"
 set swapped {}
 dict for {register corners} $outliers {
   puts "eco: port register $register: [dict map {corner offset} $corners {format %+.1f $offset}]"
   set late 0
   dict for {corner offset} $corners { if {$offset > 0} { set late 1 } }
-  set inst [$block findInst $register]
+  set inst [sta::sta_to_db_inst [dict get $registers $register]]
   if {$inst eq "NULL"} { error "eco: port register $register not in the database" }
   set driver NULL
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {

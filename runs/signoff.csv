@@ -11,11 +11,11 @@ tennantite_vp,core_area_um2,38727.3
 tennantite_vp,die_area_um2,39594.1
 tennantite_vp,excepted_endpoints,2
 tennantite_vp,exceptions,5
-tennantite_vp,hold_slack_ns,0.00315
+tennantite_vp,hold_slack_ns,0.000475
 tennantite_vp,max_delays_ns,0.69
 tennantite_vp,period_ns,1.25
 tennantite_vp,power_mw,78.8803
-tennantite_vp,setup_slack_ns,0.001688
+tennantite_vp,setup_slack_ns,0.001528
 tennantite_vp,synth_cells,52251
 tennantite_vp,timed_endpoints,55365
-tennantite_vp,wire_length_um,744211
+tennantite_vp,wire_length_um,744217

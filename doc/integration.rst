@@ -3,9 +3,9 @@ Integration notes
 
 ``tennantite_vp`` is delivered as a hard block for core integration. It has one clock, one
 asynchronous reset and eight scan chains, and every signal port is registered inside the block, so no
-port path passes through an SRAM macro. The block is not signed off (see the README). Every figure below
-names the run whose final database it was measured on. R11 is the run of release 1.0; a figure that
-names R07 was not measured again on R11.
+port path passes through an SRAM macro. Every figure below names the run whose final database it
+was measured on. R14 is the run of release 1.0 (see the README for its sign-off verdict); a figure
+that names R07 was not measured again on R14.
 
 Views
 -----
@@ -58,8 +58,8 @@ obstructed over the whole outline.
 
 The constraint files are written from the final database in each mode. Their numbers are resolved,
 and they source nothing outside the block. The port budgets in them are given against one register's
-clock pin, the register nearest the mean clock arrival (``u_lookup/u_window/entry_stale[57]_reg/CLK``
-in ``func`` and ``u_lookup/u_window/head[1]_reg/CLK`` in ``shift``, R11). These files time the block's own netlist and
+clock pin, the register nearest the mean clock arrival (``u_lookup/u_window/entry_value[4012]_reg/CLK``
+in ``func`` and ``u_update/accept_valid_reg/CLK`` in ``shift``, R14). These files time the block's own netlist and
 SPEF. At the top, with the timing model, the same budgets count from the clock at ``clk`` plus the
 insertion delay below.
 
@@ -79,27 +79,28 @@ on ``clk``. The timing model gives the same spread as ``min_clock_tree_path`` an
      - earliest to latest register (ps)
      - run
    * - SS
-     - 387.3
-     - 292.9 to 495.2
-     - R11
+     - 396.0
+     - 291.5 to 494.6
+     - R14
    * - TT
-     - 283.6
-     - 207.1 to 371.4
-     - R11
+     - 291.0
+     - 204.5 to 387.0
+     - R14
    * - FF
-     - 223.7
-     - 159.3 to 299.4
-     - R11
+     - 230.2
+     - 156.0 to 320.8
+     - R14
 
 The port budgets count from the mean register arrival. The chip's tree must therefore deliver the
 edge at ``clk`` earlier than at the registers that face the block's ports, by the mean arrival of the
 table. A tree builder at the top takes the block as a clock sink with that insertion delay. The
-constraints drive every input with a BUFx4, and with that driver the mean arrival at SS is 439.5 ps
-(R11).
+constraints drive every input with a BUFx4, and with that driver the mean arrival at SS is 440.0 ps
+and at FF 235.7 ps (R14).
 
-The net behind ``clk`` is 24.4 fF at most, of which 20.1 fF is wire to the two first clock buffers (R11). The timing
-model gives ``clk`` a capacitance of 4.35 fF, the pin alone, so the top's clock driver must be sized
-for the net.
+The timing model gives ``clk`` the load of the whole net behind the pin, wire to the two first
+clock buffers included, as extracted: 21.7 fF at SS, 22.0 fF at TT and 22.6 fF at FF (R14). The
+top's clock driver must be sized for that load; the insertion delays in the table above are
+given without a driver, and a BUFx4 adds 44 ps at SS.
 
 Reset
 -----
@@ -131,16 +132,16 @@ operation and 1 for the whole shift, and ``rst_n`` must be held at 1 while the c
      - run
    * - 0
      - 1,613
-     - R11
+     - R14
    * - 1
      - 1,612
-     - R11
+     - R14
    * - 2
      - 1,614
-     - R11
+     - R14
    * - 3 to 7
      - 1,612 each
-     - R11
+     - R14
 
 The scan flip-flops (SDFH) have only an inverting output, so a chain inverts at every stage, and a
 pattern arrives at ``scan_out`` inverted when the chain length is odd. The order of each chain is
@@ -236,11 +237,11 @@ below depend on it.
    * - VDD
      - 5.67 mV, 0.81%
      - 40%
-     - R11
+     - R14
    * - VSS
      - 6.28 mV, 0.90%
      - 45%
-     - R11
+     - R14
 
 The drops of the chip's grid and bumps add to the block's, so the chip has 1.10% of the supply
 left on the worse rail (VSS) for its own share.
@@ -256,11 +257,17 @@ static IR drop above. The port arcs of the timing model pass through no macro.
 Timing model accuracy
 ---------------------
 
-The timing model was compared with the block's own timing on the same ports, with the block's
-netlist and SPEF flat and the model in a top that instantiates it, both under the ``func`` constraints
-with the budgets counted from ``clk`` and with the 5% derates. The model's arcs carry no derates, and
-each output has one clock-to-output table for early and late paths, so the model reads every check
-slightly better than the block itself.
+The timing model was compared with the block's own timing on the same ports (``make
+handoff-check``), with the block's netlist and SPEF flat and the model in a top that instantiates
+it, both under the ``func`` constraints with the budgets counted from ``clk`` and with the 5%
+derates. The model's arcs carry no derates of their own; the top derates them as any cell's
+(on R14's SS model the arc of ``pr_value[469]`` read 0.95 and 1.05 times its table in early and
+late analysis). Each output has one clock-to-output table, the late analysis's delay, which
+early analysis uses as well, and each input one setup and one hold margin. The block's own
+early analysis propagates smaller slews and pin capacitances through the ten stages of its
+clock tree and the port path, so its early launch of ``pr_value[469]_reg`` at SS came 27 ps
+earlier than the late one beyond the derates. The model therefore reads every hold check, and
+most setup checks, better than the block itself.
 
 .. list-table::
    :header-rows: 1
@@ -270,21 +277,23 @@ slightly better than the block itself.
      - FF (ps)
      - run
    * - input setup
-     - +29.8 (``scan_in[2]``)
-     - +23.3 (``scan_in[2]``)
-     - R11
+     - +38.0 (``scan_in[0]``)
+     - +25.6 (``scan_in[0]``)
+     - R14
    * - input hold
-     - +50.7 (``scan_in[2]``)
-     - +19.5 (``scan_in[2]``)
-     - R11
+     - +40.4 (``lk_valid``)
+     - +17.3 (``scan_in[0]``)
+     - R14
    * - output setup
-     - +9.4 (``rt_ready``)
-     - -5.9 (``pr_value[67]``)
-     - R11
+     - +6.3 (``rt_ready``)
+     - -6.8 (``pr_value[37]``)
+     - R14
    * - output hold
-     - +44.9 (``pr_value[469]``)
-     - +25.2 (``pr_value[469]``)
-     - R11
+     - +48.3 (``pr_value[469]``)
+     - +26.0 (``pr_value[469]``)
+     - R14
 
-The top must keep these differences as margin on the block's ports, or time the ports against the
-block's netlist and SPEF, which the views include.
+The project's check allows 10% of the clock insertion (49.5 ps at SS, 32.1 ps at FF); this is an
+allowance, not a bound derived from the two effects above, and R13's views exceeded it by 1.3 ps
+at SS. The top must keep these differences as margin on the block's ports, or time the ports
+against the block's netlist and SPEF, which the views include.

@@ -21,63 +21,60 @@ are in [doc/floorplan.rst](doc/floorplan.rst). The review findings and the tests
 
 ## Targets and results
 
-**Run R13 gave SIGNOFF PASS at `tennantite_vp`** (28 checks passed; `make signoff
-SIGNOFF_ARGS=--record` on commit dceb8e7, RTL 7f6bcef, record
-[runs/R13_signoff.rst](runs/R13_signoff.rst); its figures are in `runs/signoff.csv`). R13 kept
-R12's synthesis to placement from the build folder, whose inputs it does not change, and ran again
-from the clock tree. Run R14, `make signoff SIGNOFF_ARGS=--record` on commit 856e4c5 (RTL
-7f6bcef) from an empty build folder in a clean checkout, started at 13:12 and is in progress; it
-is the run that release 1.0 is to rest on. Open: the project's own clock tree check (register
-skew 132.7 ps at SS and 91.2 ps at FF against 62.5), the floorplan check's utilisation item
-(54.33%) and the hand-off port comparison at SS (48.9 ps against the check's 47.6 ps); these
-are in `signoff/pending` and below. The release run (`signoff run --release`) has not been made
-on a signed-off build: release 1.0 (below) still rests on R11 and is not signed off, and
-`doc/integration.rst` and the views it describes carry R11's figures.
+**Run R14 gave SIGNOFF PASS at `tennantite_vp`** (28 checks passed, record
+[runs/R14_clean_checkout.rst](runs/R14_clean_checkout.rst); its figures are in `runs/signoff.csv`).
+R14 is `make signoff SIGNOFF_ARGS=--record`: started on commit 856e4c5 (RTL 7f6bcef) in a clean
+checkout with an empty build folder, it built every stage to the routed database and first ended
+SIGNOFF FAIL on one clock item (the head of scan chain 0 clocked 64.6 ps after the register mean,
+against 62.5). The closure ECO gained a step for late port registers (commits d51fd6c and
+ac760a3), and `make signoff` ran again on the same build folder from the ECO stage, whose script
+had changed; every stage that it kept has the same inputs at ac760a3. The figures below are
+R14's final database on commit ac760a3, whose RTL, constraints, flow and sign-off configuration
+are those of release 1.0. Open: the project's own clock tree check (register skew 101.0 ps at SS
+and 80.4 ps at FF against 62.5) and the floorplan check's utilisation item (54.33%); both are in
+`signoff/pending` and below.
 
 The design is one flat level, `tennantite_vp`. Timing is at SS, 0.63 V, 100 C in `func` unless
-stated. Figures that rest on the SRAM macros' abstract and typical-only views are estimates. Each
-row names the run that gave its figure; "pass" without a figure means that the run's record kept
-only the verdict of that check.
+stated. Figures that rest on the SRAM macros' abstract and typical-only views are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 800 MHz at SS with 5% OCV, hold at SS, TT and FF | setup +0.8 ps at SS; hold +2.9 ps (worst over the corners, at FF) | signoff `slack` (36 of 36 items), R13 |
-| scan shift | 100 MHz | passes; hold +59.2 ps at SS and +17.4 ps at FF in `shift` | signoff `slack`, R13; `make paths`, R13 |
-| uncertainty, derates | setup 38 ps, hold 8 ps, 5% OCV, 10% on typical-only macros | as specified | signoff `sdc`, R13 |
-| port budgets | lookup in 500 ps, retire and flush in 560 ps, outputs 625 ps, scan 5 ns | from the mean clock arrival, met | signoff `sdc`, `slack`, R13 |
-| latency | at most 5 cycles | 4 cycles | bench `workload`, `FIGURE lookup_latency_cycles`, R13 |
-| throughput | one block of eight predictions per cycle | 1.0000 blocks per cycle over 2,500 sustained cycles | bench `workload`, R13 |
-| prediction | cycle for cycle with the reference model | 15 of 15 bench items on the RTL; gate-level runs on the synthesised and final netlists pass | signoff `bench`, `gatesim`, R13 |
-| equivalence | netlist equal to the RTL | `equiv` and `rtl` pass | signoff, R13 |
-| coverage | 90% of lines and branches | 100% and 100%, no exclusion | signoff `coverage`, R13 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor, 104, is argued equivalent in runs/R10) | signoff `mutants`, R13 |
-| outline | rectangle 1.4:1, 53% at RTL freeze | core 232.848 x 166.320 um, die 235.008 x 168.480 um (1.395:1, 39,594 um2 against the goal of 39,595); 54.33% at the floorplan with the RTL change after freeze (open; 52.66% with the frozen RTL, R07) | floorplan check and signoff `goals`, R13 |
-| layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, grid to M9 | signoff `routing`, floorplan check, R13 |
-| layout | routed, DRC and LVS clean | routing, drc and lvs pass; 0 router violations after the ECO; 742,229 um of wire | signoff, R13 |
-| electrical | Liberty and SDC slew, capacitance, fanout; a buffer at each port | pass | signoff `electrical`, R13 |
-| SLVT | at most 35% of cells | 0.4% (229 of 62,452) | `checks/slvt_share.py`, R13 |
-| idle power | at most 15% of full load | pass (R11: 4.1%, 0.708 of 17.281 mW standard-cell power) | `checks/idle_power.py`, R13 and R11 |
-| power | (estimate) | 78.9 mW at TT with the macros' estimate | signoff `power`, R13 |
-| static IR drop | at most 2% per rail | pass (R11: VDD 0.81%, VSS 0.90%) | signoff `ir`, R13 and R11 |
-| clock pins | clock-pin slew at most 60 ps at TT; port registers within 62.5 ps of the mean | pass | signoff `clocks`, R13 |
-| clock tree | register skew at most 62.5 ps at SS and FF, macro pins 25 to 75 ps ahead of the register mean | fails: skew 132.7 ps at SS and 91.2 ps at FF; macro lead 63.7 to 87.4 ps at SS, 42.9 to 65.3 ps at FF | `checks/clock_tree.tcl`, R13 |
-| size | about 50,000 cells | 52,251 after synthesis, 62,452 routed (5,123 hold buffers) | synthesis and `make paths`, R13 |
+| clock | 800 MHz at SS with 5% OCV, hold at SS, TT and FF | setup +1.5 ps at SS; hold +0.5 ps (worst over the corners, at FF) | signoff `slack` (36 of 36 items), R14 |
+| scan shift | 100 MHz | passes; hold +45.1 ps at SS and +9.9 ps at FF in `shift` | signoff `slack`; `make paths`, R14 |
+| uncertainty, derates | setup 38 ps, hold 8 ps, 5% OCV, 10% on typical-only macros | as specified | signoff `sdc`, R14 |
+| port budgets | lookup in 500 ps, retire and flush in 560 ps, outputs 625 ps, scan 5 ns | from the mean clock arrival, met | signoff `sdc`, `slack`, R14 |
+| latency | at most 5 cycles | 4 cycles | bench `workload`, `FIGURE lookup_latency_cycles`, R14 |
+| throughput | one block of eight predictions per cycle | 1.0000 blocks per cycle over 2,500 sustained cycles | bench `workload`, R14 |
+| prediction | cycle for cycle with the reference model | 15 of 15 bench items on the RTL, 24 of 24 gate-level runs on the synthesised and final netlists | signoff `bench`, `gatesim`, R14 |
+| equivalence | netlist equal to the RTL | `equiv` and `rtl` pass | signoff, R14 |
+| coverage | 90% of lines and branches | 100% and 100%, no exclusion | signoff `coverage`, R14 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor, 104, is argued equivalent in runs/R10) | signoff `mutants`, R14 |
+| outline | rectangle 1.4:1, 53% at RTL freeze | core 232.848 x 166.320 um, die 235.008 x 168.480 um (1.395:1, 39,594 um2 against the goal of 39,595); 54.33% at the floorplan with the RTL change after freeze (open; 52.66% with the frozen RTL, R07) | floorplan check and signoff `goals`, R14 |
+| layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, grid to M9 | signoff `routing`, floorplan check, R14 |
+| layout | routed, DRC and LVS clean | routing, drc (82 of 408 windows) and lvs pass; 0 router violations after the ECO; 744,216 um of wire | signoff, R14 |
+| electrical | Liberty and SDC slew, capacitance, fanout; a buffer at each port | pass (13 of 13 items) | signoff `electrical`, R14 |
+| SLVT | at most 35% of cells | 0.4% (243 of 62,544) | `checks/slvt_share.py`, R14 |
+| idle power | at most 15% of full load | 4.1% (0.710 of 17.328 mW standard-cell power) | `checks/idle_power.py`, R14 |
+| power | (estimate) | 78.9 mW at TT with the macros' estimate | signoff `power`, R14 |
+| static IR drop | at most 2% per rail | VDD 0.81% (5.67 mV), VSS 0.90% (6.28 mV), 78.9 mW at TT with the macros' estimate | signoff `ir`, R14 |
+| clock pins | clock-pin slew at most 60 ps at TT; port registers within 62.5 ps of the mean | pass: slowest clock pin 34.7 ps at TT; port registers at most 45.9 ps from the mean at SS, 51.0 ps at TT and 53.8 ps at FF | signoff `clocks` (10 of 10 items), R14 |
+| clock tree | register skew at most 62.5 ps at SS and FF, macro pins 25 to 75 ps ahead of the register mean | fails: skew 101.0 ps at SS and 80.4 ps at FF; macro lead 62.8 to 89.9 ps at SS, 42.7 to 69.2 ps at FF | `checks/clock_tree.tcl`, R14 |
+| size | about 50,000 cells | 52,261 after synthesis (52,251 in signoff's count), 62,544 routed (5,194 hold buffers) | synthesis and `make paths`, R14 |
+| hand-off views | each view loads; model port timing against the block's | LEF and three Liberty files load; largest difference +48.3 ps at SS (allowance 49.5) and +26.0 ps at FF (32.1) | `make handoff-check`, R14 |
 
 What is open, with its cause:
 
 - The clock tree, whose register skew exceeds the bound, most of it inside the larger gated
   branches (three attempts at the clock-tree stage, none adopted, are in runs/R10_closure.rst).
-  R13's tree is R12's: 132.7 ps at SS and 91.2 ps at FF on the final database, set by one leaf of
-  the compute stage's gate whose five registers arrive 90 to 101 ps after the mean at SS
-  (runs/R12_clean_checkout.rst). The best figure, 105.8 ps at SS, is R07's, on the RTL before
-  the change after freeze. Setup and hold close at sign-off in spite of it, with 5,123 hold
-  buffers and the closure ECO.
+  R14's 101.0 ps at SS is the best figure of any run. The `u_words_gate` branch has leaf
+  buffers at the end of long wires from their parent (one takes 110 ps at SS to a 6.5 fF load),
+  which set the worst hold path (107.6 ps of skew at FF) and made the port register late that
+  the ECO's new step corrects. Setup and hold close at sign-off in spite of it, with 5,194 hold
+  buffers.
 - The floorplan check's utilisation item, which the RTL change after freeze moved to 54.33% with
   the outline held at the locked die area goal.
-- The hand-off port comparison at SS: the timing model reads `pr_value[469]` hold 48.9 ps later
-  than the block's own netlist and SPEF, against 47.6 ps (10% of the clock insertion) that the
-  model's construction explains; FF passes (doc/integration.rst, Timing model accuracy).
-- Release 1.0 on a signed-off build (below).
+- Hold at FF closes with 0.5 ps to spare, and setup at SS with 1.5 ps: the block meets its
+  targets with no margin beyond the specification's uncertainties.
 
 ## Release 1.0
 
@@ -119,13 +116,15 @@ and runs the whole sign-off and the project's own checks.
 `.ci/run` (which calls `make ci`) took 16 minutes on this machine (15 cores, 47 GB) from a fresh
 clone of commit 856e4c5 with an empty HOME, beside the synthesis and placement of run R14 (6
 passed, 0 failed, the floorplan check open as listed in `signoff/pending`); most of it is
-synthesis, placement and mutants. `make signoff` took 6 h 41 min from a clean checkout in run R11
-(the detailed route on twelve threads 2 h 10 min, the closure ECO's whole-die route on fourteen
-threads 1 h 35 min). In R13 the stages from the clock tree to the end of the sign-off step took
-5 h 23 min (detailed route 1 h 48 min, the ECO's route 1 h 15 min); in R14, from an empty build
-folder, synthesis took under a minute and the floorplan, grid and placement 15 minutes. The
-largest process of a whole build took 39.2 GB of memory (R11), so a machine for it needs about
-48 GB and should run nothing else beside the detailed routes.
+synthesis, placement and mutants. `make signoff` from an empty build folder took 2 h 41 min in
+run R14 (13:12 to 15:53 on 856e4c5): synthesis under a minute, floorplan to placement 11
+minutes, the clock tree 7 minutes, global and detailed route 1 h 13 min (the detailed route
+50 min on twelve threads), the closure ECO with its whole-die route 32 min (27 min on fourteen
+threads), then the final stage, views, paths and the sign-off step with the own checks. Its
+second pass from the ECO stage took 1 h 13 min. Its largest process, the ECO's detailed route,
+took 37.7 GB of memory, so a machine for the whole build needs about 48 GB and should run
+nothing else beside the detailed routes. On the machine of earlier sessions the same build
+took 6 h 41 min (R11).
 
 ## Tools
 

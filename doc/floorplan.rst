@@ -177,7 +177,13 @@ The closure ECO (``flow/eco.tcl``) works on the routed database and feeds the fi
 Parasitics are extracted in a session of their own (``flow/extract.tcl``), since extraction drops
 the router's patches from the database in memory. That session also lists the clock leaves whose
 register clock pins come within 3 ps of the 60 ps clock slew limit at TT; the ECO names them in its
-log and makes no clock net. It repairs slew and capacitance with 2% of margin, setup and hold with
+log and makes no clock net. Before its timing repair it measures the clock arrival of the 1,262
+registers on port paths against the register mean at SS and FF, as sign-off's ``clocks`` check
+does (5% of the period, 62.5 ps, at every corner), and gives the RVT buffer that drives a late
+one's clock pin its LVT twin, which has the same footprint and pins, aiming at 50 ps (R14: the
+head of scan chain 0, whose leaf buffer sits at the end of a long wire from its parent, came from
++64.4 to under 50 ps at SS and +51.3 ps at FF). An early port register, or one whose driver is no
+buffer, is listed and left to sign-off. It repairs slew and capacitance with 2% of margin, setup and hold with
 2 ps, on the extracted parasitics that sign-off reads, whose constraints carry 38 ps of setup and
 8 ps of hold uncertainty. With nothing to repair it passes the routed database on unchanged.
 Otherwise cells that the repair left alone are locked during legalisation, and the nets on new,

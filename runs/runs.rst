@@ -135,3 +135,14 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0 (router, also after the ECO), signoff drc pass
      - 23,274, 60%
+   * - R14
+     - 856e4c5 from an empty build folder (``make signoff``), second pass from the ECO stage on
+       ac760a3, RTL 7f6bcef
+     - routed, closure ECO, GDS, views, whole sign-off (first pass SIGNOFF FAIL on one clock
+       item, second pass SIGNOFF PASS), own checks, release run
+     - -20.6 before the ECO (extracted); +1.5 at sign-off
+     - -0.106 before the ECO, 0 at sign-off
+     - +0.5 at FF at sign-off
+     - 0
+     - 0 (router, also after the ECO), signoff drc pass
+     - 23,280, 60%

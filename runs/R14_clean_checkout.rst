@@ -237,3 +237,18 @@ table holds the late analysis's delay; the block's own early analysis reaches th
 clock pin at 405.6 ps against 477.0 ps late, 27.4 ps apart beyond the derates, from the smaller
 slews and pin capacitances that early analysis propagates. The check's allowance (10% of the
 insertion) is not derived from that; the comment in ``checks/handoff/compare_ports.py`` says so.
+
+Release run
+-----------
+
+``signoff run signoff/tennantite_vp.toml --release --out build/signoff/release`` on R14's
+build, with ``runs/signoff.csv`` as recorded by the second pass (commit 9f788e7), from 17:31 to
+17:47:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS tennantite_vp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` from a fresh clone of f42304e, empty HOME): 6 passed, 0 failed, 14 min 20 s,
+the floorplan check open as listed in ``signoff/pending``.

@@ -78,15 +78,16 @@ What is open, with its cause:
 
 ## Release 1.0
 
-Release 1.0 is commit d93f5f3, tagged `v1.0`. Its RTL,
-constraints, flow and sign-off configuration are those of commit 08398d9, which R11 built from a
-clean checkout; since then only documents, run records, the trial script in `runs/trials`, R11's
-figures in `runs/signoff.csv`, `doc/layout.png` and the rows of `signoff/pending` for R11's misses
-have changed. `signoff run signoff/tennantite_vp.toml --release` on R11's build gave
-SIGNOFF FAIL (26 checks passed, including `record` against R11's figures in `runs/signoff.csv`; `slack` and `clocks` failed with the same items as in R11; 34 min 39 s). **Release 1.0 is not signed off**: it carries the misses listed under Targets and
-results, and integration should take its views (doc/integration.rst) as those of a block whose
-internal setup and hold and two clock pins still fail, with the port timing and the views
-themselves checked.
+Release 1.0 is the commit tagged `v1.0` (named below once it exists). Its RTL, constraints, flow
+and sign-off configuration are those of commit ac760a3, on which R14 ended (see Targets and
+results for how R14 was made); since then only documents, run records, R14's figures in
+`runs/signoff.csv`, `doc/layout.png` and `signoff/pending` have changed. `signoff run
+signoff/tennantite_vp.toml --release` on R14's build (17:31 to 17:47, about 16 minutes) gave
+**SIGNOFF PASS tennantite_vp: 29 passed** (`record` among them: R14's figures within 2% of
+`runs/signoff.csv`); not applicable: frozen, antenna, rebuilt, levels, faults. The own checks
+that stay open (clock tree skew, floorplan utilisation) are listed under Targets and results
+and in `signoff/pending`. The tag `v1.0` first stood on d93f5f3, release 1.0 as cut on R11's
+build, which was not signed off; it was moved to the signed-off release.
 
 ## Building and testing
 
@@ -113,9 +114,10 @@ and runs the whole sign-off and the project's own checks.
 | `make model` | the reference model's own tests |
 
 `build/` may be a link to a cache folder. Each stage is redone when the content of its inputs changes.
-`.ci/run` (which calls `make ci`) took 16 minutes on this machine (15 cores, 47 GB) from a fresh
-clone of commit 856e4c5 with an empty HOME, beside the synthesis and placement of run R14 (6
-passed, 0 failed, the floorplan check open as listed in `signoff/pending`); most of it is
+`.ci/run` (which calls `make ci`) took 14 min 20 s on this machine (15 cores, 47 GB) from a fresh
+clone of commit f42304e with an empty HOME, beside the release run (6 passed, 0 failed, the
+floorplan check open as listed in `signoff/pending`), and 16 minutes for 856e4c5 beside R14's
+synthesis and placement; most of it is
 synthesis, placement and mutants. `make signoff` from an empty build folder took 2 h 41 min in
 run R14 (13:12 to 15:53 on 856e4c5): synthesis under a minute, floorplan to placement 11
 minutes, the clock tree 7 minutes, global and detailed route 1 h 13 min (the detailed route

@@ -78,7 +78,7 @@ What is open, with its cause:
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0` (named below once it exists). Its RTL, constraints, flow
+Release 1.0 is commit d3eaa34, tagged `v1.0`. Its RTL, constraints, flow
 and sign-off configuration are those of commit ac760a3, on which R14 ended (see Targets and
 results for how R14 was made); since then only documents, run records, R14's figures in
 `runs/signoff.csv`, `doc/layout.png` and `signoff/pending` have changed. `signoff run

@@ -9,7 +9,7 @@ valid/ready link, and the block trains its tables in cycles that lookups leave f
 level, `tennantite_vp`, on ASAP7 at 800 MHz with ten single-port SRAM macros of the new SRAM release,
 which withdraws the 256x256 macro.
 
-![routed layout of run R13](doc/layout.png)
+![routed layout of run R14](doc/layout.png)
 
 The RTL was frozen at commit f34cdb1. One change was made after freeze, at commit 7f6bcef, for
 findings R2-1 and R2-2 of the review of the design changes (specification, section RTL freeze). The
@@ -30,7 +30,10 @@ against 62.5). The closure ECO gained a step for late port registers (commits d5
 ac760a3), and `make signoff` ran again on the same build folder from the ECO stage, whose script
 had changed; every stage that it kept has the same inputs at ac760a3. The figures below are
 R14's final database on commit ac760a3, whose RTL, constraints, flow and sign-off configuration
-are those of release 1.0. Open: the project's own clock tree check (register skew 101.0 ps at SS
+are those of release 1.0. Because R14 reached its result in two passes, run R15 repeats it in one:
+`make signoff` from a fresh clone of 0aca1e3 with an empty build folder, without `--record`, so
+that sign-off's `record` check compares its figures with R14's. R15 started at 17:58 and is in
+progress; its result is not in this README yet. Open: the project's own clock tree check (register skew 101.0 ps at SS
 and 80.4 ps at FF against 62.5) and the floorplan check's utilisation item (54.33%); both are in
 `signoff/pending` and below.
 

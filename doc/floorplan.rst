@@ -192,7 +192,7 @@ lower wires pass over a changed cell and nets whose wire is split on one of thei
 gcell line are routed again. The last group stopped R09's detailed route with DRT-1231
 (runs/R10_closure.rst). A routing or antenna violation left after the ECO's detailed route fails
 the stage. OpenROAD has no incremental detailed route, so any repair costs a detailed route over
-the whole die (1 h 35 min on fourteen threads in R11). A new net that the repair makes (a hold
+the whole die (1 h 35 min on fourteen threads in R11, 27 to 30 min in R14 on the machine of that session). A new net that the repair makes (a hold
 buffer's) has no parasitics in that session and is timed without wire until the next extraction.
 
 Up to R11 the ECO split the clock leaves near the slew limit, and in R11 that failed in two ways

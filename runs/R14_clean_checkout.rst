@@ -252,3 +252,12 @@ build, with ``runs/signoff.csv`` as recorded by the second pass (commit 9f788e7)
 
 CI (``.ci/run`` from a fresh clone of f42304e, empty HOME): 6 passed, 0 failed, 14 min 20 s,
 the floorplan check open as listed in ``signoff/pending``.
+
+Confirmation in one pass (R15)
+------------------------------
+
+R15 is ``make signoff`` from a fresh clone of 0aca1e3 with an empty build folder of its own,
+started at 17:58 without ``--record``, so that sign-off's ``record`` check compares its figures
+with R14's. Its ``3_place.odb``, ``4_cts.odb`` and ``5_route.odb`` are byte for byte R14's
+(``cmp``; the routed database at 19:23), so the stages that R14's second pass kept are those
+that a single pass makes with the same thread counts.

@@ -260,4 +260,7 @@ R15 is ``make signoff`` from a fresh clone of 0aca1e3 with an empty build folder
 started at 17:58 without ``--record``, so that sign-off's ``record`` check compares its figures
 with R14's. Its ``3_place.odb``, ``4_cts.odb`` and ``5_route.odb`` are byte for byte R14's
 (``cmp``; the routed database at 19:23), so the stages that R14's second pass kept are those
-that a single pass makes with the same thread counts.
+that a single pass makes with the same thread counts. Its ECO printed the same port-register
+lines and changes as R14's second pass, and its ``5_eco.odb`` and ``6_final.odb`` are byte for
+byte R14's as well (final database at 19:59): one pass of ``make signoff`` from a clean
+checkout of 0aca1e3 makes the final database of release 1.0.

@@ -33,9 +33,10 @@ R14's final database on commit ac760a3, whose RTL, constraints, flow and sign-of
 are those of release 1.0. Because R14 reached its result in two passes, run R15 repeats it in one:
 `make signoff` from a fresh clone of 0aca1e3 with an empty build folder, without `--record`, so
 that sign-off's `record` check compares its figures with R14's. R15 started at 17:58 and is in
-progress; its placement, clock-tree and routed databases (`3_place.odb`, `4_cts.odb`, `5_route.odb`)
-are byte for byte those of R14 (`cmp`), so the stages that R14's second pass kept are exactly
-what one pass makes; R15's later results are not in this README yet. Open: the project's own clock tree check (register skew 101.0 ps at SS
+progress; its placement, clock-tree, routed, ECO and final databases (`3_place.odb` to `6_final.odb`)
+are byte for byte those of R14 (`cmp`, final database at 19:59), so one pass of `make signoff`
+from a clean checkout makes exactly the final database that release 1.0 rests on. R15's sign-off
+step was still running when this was written. Open: the project's own clock tree check (register skew 101.0 ps at SS
 and 80.4 ps at FF against 62.5) and the floorplan check's utilisation item (54.33%); both are in
 `signoff/pending` and below.
 

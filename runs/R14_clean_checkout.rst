@@ -264,3 +264,15 @@ that a single pass makes with the same thread counts. Its ECO printed the same p
 lines and changes as R14's second pass, and its ``5_eco.odb`` and ``6_final.odb`` are byte for
 byte R14's as well (final database at 19:59): one pass of ``make signoff`` from a clean
 checkout of 0aca1e3 makes the final database of release 1.0.
+
+R15's sign-off step ended at about 20:33:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS tennantite_vp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.001528 hold_slack_ns=0.000475 power_mw=78.88 ...
+
+``lock`` is not applicable in a clone without a locked copy beside it. The own checks repeated
+R14's: scan shift, idle power, SLVT, four-state and flow guard pass, clock tree (101.0 ps at SS,
+80.4 ps at FF) and floorplan utilisation fail, and every bad-input case failed as it should.

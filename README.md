@@ -30,13 +30,16 @@ against 62.5). The closure ECO gained a step for late port registers (commits d5
 ac760a3), and `make signoff` ran again on the same build folder from the ECO stage, whose script
 had changed; every stage that it kept has the same inputs at ac760a3. The figures below are
 R14's final database on commit ac760a3, whose RTL, constraints, flow and sign-off configuration
-are those of release 1.0. Because R14 reached its result in two passes, run R15 repeats it in one:
+are those of release 1.0. Because R14 reached its result in two passes, run R15 repeated it in one:
 `make signoff` from a fresh clone of 0aca1e3 with an empty build folder, without `--record`, so
-that sign-off's `record` check compares its figures with R14's. R15 started at 17:58 and is in
-progress; its placement, clock-tree, routed, ECO and final databases (`3_place.odb` to `6_final.odb`)
+that sign-off's `record` check compares its figures with R14's. R15 started at 17:58 and ended at about 20:33; its placement, clock-tree, routed, ECO and final databases (`3_place.odb` to `6_final.odb`)
 are byte for byte those of R14 (`cmp`, final database at 19:59), so one pass of `make signoff`
 from a clean checkout makes exactly the final database that release 1.0 rests on. R15's sign-off
-step was still running when this was written. Open: the project's own clock tree check (register skew 101.0 ps at SS
+step gave **SIGNOFF PASS tennantite_vp: 28 passed**, `record` 22 of 22 within 2% of R14's figures
+(the same setup +1.5 ps and hold +0.5 ps); `lock` was not applicable in that clone, which has no
+locked copy beside it. Its own checks gave R14's results: scan shift, idle power, SLVT, four-state
+and flow guard pass, clock tree (101.0 ps at SS, 80.4 ps at FF) and floorplan utilisation fail as
+listed in `signoff/pending`, so `make signoff` exits 2. Open: the project's own clock tree check (register skew 101.0 ps at SS
 and 80.4 ps at FF against 62.5) and the floorplan check's utilisation item (54.33%); both are in
 `signoff/pending` and below.
 

@@ -146,3 +146,14 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0 (router, also after the ECO), signoff drc pass
      - 23,280, 60%
+   * - R15
+     - 0aca1e3 from a fresh clone with an empty build folder (``make signoff``, no ``--record``),
+       RTL 7f6bcef
+     - every stage in one pass; databases byte-identical to R14's; whole sign-off (SIGNOFF PASS,
+       record against R14), own checks
+     - +1.5 at sign-off
+     - 0 at sign-off
+     - +0.5 at FF at sign-off
+     - 0
+     - 0 (router, also after the ECO), signoff drc pass
+     - 23,280, 60%

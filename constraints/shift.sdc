@@ -17,9 +17,9 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 
-# scan enable is high for the whole shift, so every scan flip-flop takes its scan input and
-# every clock gate is open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free here, so that its paths to the scan enables of the flip-flops and the test
+# enables of the clock gates are timed against the shift budget below. The functional paths of
+# the flip-flops are then timed at the shift period too, which they meet with the func margin.
 
 # reset is held inactive during shift, so the synchroniser and the synchronous resets stay
 # out of the shift paths.

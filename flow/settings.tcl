@@ -74,7 +74,8 @@ proc read_mode {mode} {
 proc read_repair_mode {} {
   read_mode func
   unset_case_analysis [get_ports scan_en]
-  # scan_en is constant in func and has half of the 10 ns period in shift, so only its hold counts here
+  # scan_en is constant in func, and sign-off times its setup in shift against the 5 ns budget of
+  # constraints/shift.sdc, so repair at the func period works on its hold alone
   set_false_path -setup -from [get_ports scan_en]
   # fanout limit of the flow alone, so that repair builds trees for scan_en and other wide nets
   set_max_fanout 24 [current_design]

@@ -360,7 +360,21 @@ module vp_update #(
     end
 
     assign lookup_pending = stale_pending & (stale_index == lookup_base_index);
-    assign lookup_stale = (lookup_stored & ~({8{lookup_pending}} & pending_clear)) | ({8{lookup_pending}} & pending_raise);
+
+    // Packets of this index that are accepted but not written also mark their slots. A take has
+    // cleared their stale bits, or a drop has not set them yet, while the entry still holds the last
+    // values from before them.
+    logic       accept_unwritten;
+    logic       head_unwritten;
+    logic       second_unwritten;
+    logic [7:0] lookup_unwritten;
+
+    assign accept_unwritten = accept_update & (hash_base_index == lookup_base_index);
+    assign head_unwritten = (queue_count != 2'd0) & (head.base_index == lookup_base_index);
+    assign second_unwritten = queue_count[1] & (second.base_index == lookup_base_index);
+    assign lookup_unwritten = ({8{accept_unwritten}} & accept_mask) | ({8{head_unwritten}} & head.mask) | ({8{second_unwritten}} & second.mask);
+
+    assign lookup_stale = (lookup_stored & ~({8{lookup_pending}} & pending_clear)) | ({8{lookup_pending}} & pending_raise) | lookup_unwritten;
 
     // stale fields of the queue entries
     // The packet cannot leave the head before its operation, but it can move up from second.

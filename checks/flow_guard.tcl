@@ -1,6 +1,5 @@
 set database [expr {[info exists ::env(GUARD_DB)] ? $::env(GUARD_DB) : "build/pnr/3_place.odb"}]
 set sdc [expr {[info exists ::env(GUARD_SDC)] ? $::env(GUARD_SDC) : "constraints/func.sdc"}]
-set mode [expr {[info exists ::env(GUARD_MODE)] ? $::env(GUARD_MODE) : "func"}]
 set release [expr {[info exists ::env(GUARD_RELEASE)] ? $::env(GUARD_RELEASE) : "build/release"}]
 set failures {}
 
@@ -42,48 +41,45 @@ foreach line [split $sdc_messages "\n"] {
 
 # every endpoint constrained
 # an endpoint or input without a clocked check passes only when a set_max_delay bounds it, as for the
-# asynchronous reset. In shift the clock gates' test enables are held high, which OpenSTA reads as
-# stopping the clock, so only the functional mode is held to this.
+# asynchronous reset
 proc bounded {direction object} {
     return [expr {[llength [find_timing_paths $direction $object -path_delay max]] > 0}]
 }
 
-if {$mode eq "func"} {
-    tee -variable setup_report -quiet {check_setup -verbose}
-    set section ""
-    set unconstrained 0
-    foreach line [split $setup_report "\n"] {
-        if {[string trim $line] eq ""} continue
-        if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count what]} {
-            set section $what
-            if {![regexp {input port|unconstrained endpoint} $what]} {
-                fail "check_setup: $count $what"
-            }
-            continue
+tee -variable setup_report -quiet {check_setup -verbose}
+set section ""
+set unconstrained 0
+foreach line [split $setup_report "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count what]} {
+        set section $what
+        if {![regexp {input port|unconstrained endpoint} $what]} {
+            fail "check_setup: $count $what"
         }
-        if {![regexp {^\s+(\S+)$} $line -> name] || $section eq ""} {
-            fail "check_setup line not understood: $line"
-            continue
-        }
-        if {[string match "*input port*" $section]} {
-            set port [get_ports -quiet $name]
-            if {$port eq "" || ![bounded -from $port]} {
-                fail "input $name has no input delay and no bound"
-                incr unconstrained
-            }
-        } elseif {[string match "*unconstrained endpoint*" $section]} {
-            set pin [get_pins -quiet $name]
-            if {$pin eq ""} { set pin [get_ports -quiet $name] }
-            if {$pin eq "" || ![bounded -to $pin]} {
-                fail "endpoint $name is unconstrained"
-                incr unconstrained
-            }
-        } else {
-            fail "check_setup: $section: $name"
-        }
+        continue
     }
-    puts "unconstrained endpoints and inputs: $unconstrained"
+    if {![regexp {^\s+(\S+)$} $line -> name] || $section eq ""} {
+        fail "check_setup line not understood: $line"
+        continue
+    }
+    if {[string match "*input port*" $section]} {
+        set port [get_ports -quiet $name]
+        if {$port eq "" || ![bounded -from $port]} {
+            fail "input $name has no input delay and no bound"
+            incr unconstrained
+        }
+    } elseif {[string match "*unconstrained endpoint*" $section]} {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { set pin [get_ports -quiet $name] }
+        if {$pin eq "" || ![bounded -to $pin]} {
+            fail "endpoint $name is unconstrained"
+            incr unconstrained
+        }
+    } else {
+        fail "check_setup: $section: $name"
+    }
 }
+puts "unconstrained endpoints and inputs: $unconstrained"
 
 # macros legal
 set grid [[ord::get_db_tech] getManufacturingGrid]

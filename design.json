@@ -48,7 +48,10 @@
       "+test=reset_idle",
       "+test=retire_window",
       "+test=random",
-      "+test=split_overflow"
+      "+test=split_overflow",
+      "+test=late_drop",
+      "+test=alias_take",
+      "+test=waiting_update"
     ]
   },
   "spec": "doc/specification.rst",

@@ -151,7 +151,9 @@ Review of the design changes
 After RTL freeze the specification, the interface document and the RTL were read against the
 requirements once more, with concrete cases worked by hand and nothing run. Two of the five cases
 needed an RTL change after freeze (R2-1 and R2-2). The specification and the model were changed first
-and the expected outputs of every bench run were generated again from the model.
+and the expected outputs of every bench run were generated again from the model. Three cases of R2-1
+that the first change left open needed a second RTL change (commit 8392207), made in the same order.
+R2-6 was found while the tests of that change were written and is open.
 
 .. list-table::
    :header-rows: 1
@@ -165,14 +167,21 @@ and the expected outputs of every bench run were generated again from the model.
    * - R2-1
      - A retire dropped on a full queue leaves the base entry's stride at full confidence with an old
        last value. With no instance in flight the next lookup reads that last value and predicts one
-       stride short as valid, and the forward and the window carry the error on.
+       stride short as valid, and the forward and the window carry the error on. The same holds for a
+       drop accepted one edge after the lookup, for a queued packet of another block that has taken the
+       stale bits, and for a queued update whose block has left the window.
      - high
-     - Lookups read the stale bits of entry ``I0``, the pending operation included. A slot whose stale
-       bit is set is neither confident nor holds a usable last value, and its stale mark travels with
-       the forward and the window entry (specification, Last value).
+     - Lookups mark the base slots of entry ``I0`` whose stale bit is set, the pending operation
+       included, and the slots in the mask of every update packet for that index that is accepted and
+       not yet written (in its accept cycle, dropped or queued, and in either queue entry). A marked slot
+       is neither confident nor holds a usable last value, and its mark travels with the forward and the
+       window entry (specification, Last value).
      - bench ``overflow`` (dropped retire on a trained loop, then lookups with nothing in flight, through
-       the forward and through the window); model tests of dropped updates and of a drop pending at the
-       lookup's edge
+       the forward and through the window), ``late_drop`` (a drop one edge after the lookup, and lookups
+       one edge earlier and later), ``alias_take`` (a packet of another block takes the stale bits) and
+       ``waiting_update`` (an update waits while its block leaves the window); model tests of dropped
+       updates, of drops accepted around the lookup's edge, of a waiting update and of a take by another
+       block
    * - R2-2
      - A base miss with a partial mask writes its tag and the slots of its mask, and the other slots keep
        the last values of the block that owned the entry. A full-mask lookup then predicts them valid.
@@ -185,12 +194,16 @@ and the expected outputs of every bench run were generated again from the model.
      - A block identifier given again while an older holder is still in the window lets a flush find the
        new holder, so the blocks between them stay valid although flushed.
      - medium
-     - A duty of the environment: fetch does not give an identifier that one of the last
-       ``WINDOW_DEPTH`` lookups had, flushed lookups included (interface, Duties of the environment). Not
-       closed: a flush that names a block retired more than ``WINDOW_DEPTH`` lookups earlier is still
-       allowed and can find a newer holder of the identifier.
-     - assertion in the testbench on every lookup, seen to fail on ``tests/cases/checks/identifier_reuse``
-       (``make checks-fail``)
+     - Two duties of the environment (interface, Duties of the environment). Fetch does not give an
+       identifier that one of the last ``WINDOW_DEPTH`` lookups had, flushed lookups included, nor the
+       identifier of the youngest retired block, the block of the latest accepted update packet. A flush
+       names a block in flight or the youngest retired block, so with both duties no block in flight
+       younger than the named block holds its identifier, and the flush finds the named block's entry or
+       none.
+     - assertions in the testbench on every lookup, seen to fail on
+       ``tests/cases/checks/identifier_reuse`` and on ``tests/cases/checks/retired_reuse`` (a flush
+       naming the youngest retired block after a block in flight was given its identifier), both in
+       ``make checks-fail``
    * - R2-4
      - The text said that ``rt_ready`` is low before the internal reset acts, but it falls at the same
        edge, so a packet can be accepted at that edge.
@@ -205,3 +218,17 @@ and the expected outputs of every bench run were generated again from the model.
      - One reading: the compare is in the L3 cycle, and the first lookup that sees a packet accepted at
        edge r was sampled at r-1 (specification, Configuration).
      - bench ``config`` (packets accepted three, two, one and zero edges after a confident lookup)
+   * - R2-6
+     - A lookup that finds no last value writes a window entry whose last-value valid bit is 0, and such
+       an entry never supplies a last value. When the base entry is trained before that block's packet
+       is accepted, the next instance reads the base entry, which is behind the instances in flight, and
+       nothing marks it. In bench ``retire_window`` the lookup sampled at edge 299 reads the base entry
+       this way, and from edge 371 on slots 0 and 3 of that loop are predicted valid two strides short.
+       Counted on the model with the confidence thresholds at their reset values, 136 lookups of
+       ``retire_window`` and 12 to 15 of ``masks``, ``reset_idle`` and ``reset_traffic`` are predicted
+       valid with a wrong value.
+     - medium
+     - Open. The RTL and the model agree, so the bench passes. A fix would mark the base slots of a
+       lookup whose youngest window entry or forward for the same address has no last value, which
+       changes the rule of Last value.
+     - no test asserts it (a ``STRICT`` flag on the loops of ``retire_window`` would fail today)

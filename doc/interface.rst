@@ -158,10 +158,14 @@ Duties of the environment
 - Fetch does not give a block an identifier that one of the last ``WINDOW_DEPTH`` lookups had, flushed
   lookups included. A flush finds the youngest window entry with its identifier, so an identifier given
   again while an older holder is still in the window would let that flush keep blocks it should remove.
+- Fetch does not give a block the identifier of the youngest retired block, which is the block of the
+  latest update packet accepted on the retire port (``rt_config`` 0), dropped packets and packets
+  discarded by a reset included. A flush that removes every block in flight names that block, so a
+  block in flight with its identifier would be found by the flush and kept with every older entry.
 - Retire sends update packets in the order of the blocks' lookups, with the same address and history
   bits, and only for blocks that were looked up and not flushed.
-- A flush names a block whose response has already appeared on ``pr_*``, and ``fl_history`` is the
-  speculative history after that block.
+- A flush names a block whose response was registered at the flush's own edge or earlier, or none at
+  all, and ``fl_history`` is the speculative history after that block.
 
 The predictor's outputs remain defined when a duty is broken, by the rules of the specification, but the
 predictions may then be of no use.
@@ -210,7 +214,8 @@ Requests that meet
    * - lookup and update on one table entry
      - A lookup always takes the macros, and an update reads and writes only in free cycles. A lookup sees
        every update write sampled by the macros at an earlier edge than its own read, and no later one.
-       A lookup that reads between an update's read and its write sees the old entry.
+       A lookup that reads between an update's read and its write sees the old entry. When the update is
+       for the lookup's base index, the slots in its mask are marked (see the row on stale bits).
    * - update after update
      - Processed one at a time in retire order. The later update rereads the entry after the earlier one
        has written it.
@@ -244,8 +249,10 @@ Requests that meet
    * - stale bits and a lookup of the same base entry
      - A lookup sampled at edge t sees every stale bit set or cleared at edge t+1 or earlier. These are
        the drops and takes of packets accepted at edge t or earlier and the base misses whose write is
-       sampled at edge t+1 or earlier. A slot whose bit
-       is set is not valid, and the mark follows its value through the forward and the window.
+       sampled at edge t+1 or earlier. The lookup also marks the slots in the mask of every update packet
+       for its base index that was accepted at edge t+1 or earlier and is not yet written: the packet in
+       its accept cycle, dropped or queued, and both queue entries. A slot whose bit is set or that such
+       a packet marks is not valid, and the mark follows its value through the forward and the window.
    * - lookup of a block whose previous instance is directly ahead
      - The forward supplies the last value when the instance ahead has a valid last value.
    * - lookup during the initialisation sweep

@@ -202,21 +202,28 @@ when the base table hits. An entry or a forward whose last-value valid bit is 0 
 value, so a block whose first instances missed the base table is predicted from the base table again
 once that table has been trained.
 
-Every slot's last value also carries a stale mark. Last values from the base table take the stale bits
-of entry ``I0`` as their marks, because a slot whose stale bit is set holds a last value that missed at
-least one update. Last values from the forward or the window take the marks of the lookup that
-supplies them, so a value derived from a stale slot is never passed on as usable, even after the stale
-bit has been cleared. A marked slot counts as neither confident nor holding a valid last value, and it
-is never predicted valid. The marks do not change the lookup's last-value valid bit, so they do not
-change which source supplies the last value.
+Every slot's last value also carries a stale mark. Last values from the base table take the base marks
+of entry ``I0``. A slot is marked when its stale bit is set, because it then holds a last value that
+missed at least one update, and when it lies in the slot mask of an update packet for index ``I0`` that
+has been accepted and not yet written, because the entry then still holds the last value from before
+that packet. Last values from the forward or the window take the marks of the lookup that supplies them,
+so a value derived from a stale slot is never passed on as usable, even after the stale bit has been
+cleared or the packet has been written. A marked slot counts as neither confident nor holding a valid
+last value, and it is never predicted valid. The marks do not change the lookup's last-value valid bit,
+so they do not change which source supplies the last value.
 
-The lookup takes the stale bits of entry ``I0`` as they stand after edge t+1, the edge before the
-macros sample its address. Every stale bit set or cleared at edge t+1 or earlier counts, and none set
-or cleared later. A drop or a take therefore counts when its packet was accepted at edge t or earlier,
-and the stale bits of a base miss count together with the table write that sets them, when that write
-is sampled at edge t+1 or earlier. The RTL applies a packet's stale operation one edge after its accept
-cycle, so in the L2 cycle it merges the operation still pending for the lookup's ``I0`` with the stored
-bits.
+The lookup takes its base marks in the L2 cycle, between edge t+1 and the edge at which the macros
+sample its address. Every stale bit set or cleared at edge t+1 or earlier counts, and none set or
+cleared later. A drop or a take therefore counts when its packet was accepted at edge t or earlier, and
+the stale bits of a base miss count together with the table write that sets them, when that write is
+sampled at edge t+1 or earlier. The packets that mark slots are the update packets for index ``I0``
+accepted at edge t+1 or earlier whose write has not been sampled by edge t+1: the packet in its accept
+cycle, whether it is dropped or enters the queue, and both queue entries. No write can fall in the L2
+cycle, because the lookup holds the macros. A dropped packet therefore marks its slots from its
+acceptance on, first as the packet in its accept cycle and then through its stale bits, and a queued
+packet marks them until its write, although its take has cleared the stale bits. The RTL applies a
+packet's stale operation one edge after its accept cycle, so in the L2 cycle it merges the operation
+still pending for the lookup's ``I0`` with the stored bits and with the masks of the packets above.
 
 Prediction
 ~~~~~~~~~~
@@ -285,12 +292,12 @@ A flush is sampled at edge f and takes effect at edge f+1:
 
 - The window is trimmed as above.
 - Every lookup that has not returned by edge f is dropped: the lookups sampled at edges f-3 to f get
-  no response and are not written into the window.
+  no response, are not written into the window and never serve as a forward.
 - The speculative history is loaded from ``fl_history``, which is the history after the block named by
   ``fl_block_id``.
 
 A lookup sampled at edge f+1 is processed normally with the new history. ``fl_block_id`` must name a
-block whose response has already been returned, or none at all.
+block whose response was registered at the flush's own edge or earlier, or none at all.
 
 Update
 ------
@@ -317,6 +324,11 @@ In the accept cycle of an update packet (``rt_config`` 0):
 
 A packet leaving the queue at the end of the accept cycle does not make room for the new one.
 
+From its acceptance until its write, a queued packet marks the slots of its mask for every lookup of
+base entry ``I0``, and a dropped packet marks them in its accept cycle and through its stale bits after
+it (see Last value). The last values of the entry that a packet has dropped or not yet written are
+therefore never predicted valid from the base table.
+
 The RTL applies the stale operation of a packet one edge after its accept cycle, from registered index
 and mask. Every packet's operation moves by the same edge and the queue entry's stale bits are first read
 in compute 2, at least three edges later. A lookup merges the operation still pending for its entry
@@ -335,8 +347,10 @@ Processing
 ~~~~~~~~~~
 
 The queue is processed in order, one packet at a time. A cycle is free when no lookup is in L2, the
-initialisation sweep is over and the internal reset is inactive. Every macro access of an update takes a
-free cycle, because the macros are single-port and a lookup always wins them.
+initialisation sweep is over and the internal reset is inactive. A lookup dropped by a flush sampled at
+its own edge never enters L2, so its cycle stays free. A lookup sampled one edge before the flush has
+already taken its L2 cycle. Every macro access of an update takes a free cycle, because the macros are
+single-port and a lookup always wins them.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +412,8 @@ Strides, confidences and the tag keep their values, and no tagged table is writt
 2. Provider: the tagged table with the largest k whose tag equals ``Tk``, disables ignored; when none
    matches, the base table. A tagged provider trains the slots of the training mask like the base
    table, with 12 bits and confidence saturating at 3. Its useful counter increments (saturating at 3)
-   when every slot of the training mask was correct and decrements (saturating at 0) otherwise.
+   when every slot of the training mask was correct and decrements (saturating at 0) otherwise. A base
+   provider is trained by step 1 alone.
 3. Allocation: when at least one slot of the training mask was not correct for the provider, and the
    provider is not table 4, the shortest table k longer than the provider whose useful counter is 0 is
    allocated. Its word becomes tag ``Tk``, useful 0, and for each slot a confidence of 0 and a stride of
@@ -477,9 +492,9 @@ Let a be the first edge that samples ``rst_n`` low, and b the first edge that sa
 Transfers accepted at edges up to a+2 are discarded by the reset. Lookups that have not returned by edge
 a+2 get no response.
 
-The reset applies to control state only: stage valid bits, window valid bits and head, the update
-queue and the update engine, the stale bits, both histories (to zero), the configuration (to the reset
-values above), ``rt_ready``, ``pr_valid``, ``pr_slot_valid`` and ``pr_block_id``. Data registers,
+The reset applies to control state only: stage valid bits, window valid bits and head, the update queue
+and the update engine, the stale bits, both histories (to zero), the configuration (to the reset values
+above), ``rt_ready``, ``pr_valid``, ``pr_slot_valid`` and ``pr_block_id`` (to zero). Data registers,
 ``pr_value`` among them, are not reset.
 
 During the sweep the macros are busy every cycle. A lookup whose macro cycle falls within the sweep
@@ -516,10 +531,12 @@ The RTL was frozen at commit f34cdb1, with ``WINDOW_DEPTH`` at 10. From then on 
 reason from a report, a review or a failing test. The outline was fixed at the same point from the
 netlist of that commit (46,973 cells after synthesis, 53% starting utilisation).
 
-One change was made after freeze, at commit 7f6bcef, for findings R2-1 and R2-2 of the review of the
-design changes (the stale bits as lookups see them, and the stale bits set by a base miss). It adds
-8 stale marks to every window entry and 96 flip-flops in all, and synthesis gives 52,261 cells. The
-outline stays as it was.
+Two changes were made after freeze. The first, at commit 7f6bcef, is for findings R2-1 and R2-2 of the
+review of the design changes (the stale bits as lookups see them, and the stale bits set by a base
+miss). It adds 8 stale marks to every window entry and 96 flip-flops in all. The second, at commit
+8392207, closes the cases of R2-1 that the first left open: a lookup also marks the slots of update
+packets for its base index that are accepted and not yet written (Last value). It adds three index
+compares and no flip-flop, and synthesis gives 52,377 cells. The outline stays as it was.
 
 .. list-table::
    :header-rows: 1

@@ -538,7 +538,7 @@ def test_dropped_update_leaves_lookups_stale():
 
 def test_lookup_sees_pending_drop():
     valid = {}
-    for offset in (-1, 0, 1):
+    for offset in (-2, -1, 0, 1):
         driver = Driver()
         driver.reset()
         train(driver, BLOCK_A, 9)
@@ -555,7 +555,53 @@ def test_lookup_sees_pending_drop():
             driver.step(**inputs)
         assert driver.model.stale(hashes(BLOCK_A, 0).I0) == 0x3C
         valid[offset] = respond(driver, r + offset)["pr_slot_valid"]
-    assert valid == {-1: 0xFF, 0: 0xC3, 1: 0xC3}
+    assert valid == {-2: 0xFF, -1: 0xC3, 0: 0xC3, 1: 0xC3}
+
+
+# a lookup of block B at every edge, so that no cycle is free
+def busy(driver, edges, block_id=0x40, **inputs):
+    for k in range(edges):
+        driver.lookup(BLOCK_B, block_id=block_id + k, **(inputs if k == 0 else {}))
+
+
+def test_lookup_marks_waiting_update():
+    driver = Driver()
+    driver.reset()
+    train(driver, BLOCK_A, 9)
+    v = driver.edge + 1
+    busy(driver, 5, rt_valid=1, rt_addr=BLOCK_A, rt_slot_mask=0xF0, rt_value=join_slots(instance(9)))
+    assert driver.model.queue_occupancy == 1 and driver.model.stale(hashes(BLOCK_A, 0).I0) == 0
+    driver.lookup(BLOCK_A, block_id=1)
+    busy(driver, 4)
+    out = driver.outputs[v + 9]
+    assert out["pr_block_id"] == 1 and out["pr_slot_valid"] == 0x0F
+    assert split_slots(out["pr_value"]) == instance(9)
+    assert driver.model.queue_occupancy == 1
+    assert [entry.stale_marks for entry in driver.model.window if entry.valid and entry.block_id == 1] == [0xF0]
+
+
+def test_lookup_marks_packet_of_other_block():
+    block_c = BLOCK_A ^ 0x0101
+    index = hashes(BLOCK_A, 0).I0
+    assert hashes(block_c, 0).I0 == index and hashes(block_c, 0).T0 != hashes(BLOCK_A, 0).T0
+    driver = Driver()
+    driver.reset()
+    train(driver, BLOCK_A, 9)
+    driver.retire(BLOCK_B, instance(0))
+    driver.retire(BLOCK_B, instance(1))
+    driver.retire(BLOCK_A, instance(9))
+    driver.drain()
+    assert driver.model.stale(index) == 0xFF
+
+    # C takes the stale bits, and its write waits behind lookups at every edge
+    u = driver.edge + 1
+    busy(driver, 4, rt_valid=1, rt_addr=block_c, rt_slot_mask=0xFF, rt_value=join_slots(instance(0)))
+    driver.lookup(BLOCK_A, block_id=1)
+    busy(driver, 4)
+    assert driver.model.stale(index) == 0 and driver.model.queue_occupancy == 1
+    out = driver.outputs[u + 8]
+    assert out["pr_block_id"] == 1 and out["pr_slot_valid"] == 0
+    assert split_slots(out["pr_value"]) == instance(9)
 
 
 def test_partial_miss_marks_other_slots_stale():

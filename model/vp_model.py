@@ -518,8 +518,9 @@ class TennantiteModel:
         # L3: macro read
         addressed = None
         if self._stage[2] is not None and flush is None:
+            index = self._stage[2].hashes.I0
             addressed = replace(self._stage[2], sweep=sweep_cycle, words=lookup_words,
-                                base_stale=self.stale(self._stage[2].hashes.I0))
+                                base_stale=self.stale(index) | self._unwritten(index))
 
         # L2: hashes and speculative history
         hashed = None
@@ -615,6 +616,18 @@ class TennantiteModel:
                 "history": ports["rt_history"],
                 "value": ports["rt_value"],
             }
+
+    def _unwritten(self, index):
+        """Slot masks of the update packets for base entry index that are accepted and not yet written."""
+        marks = 0
+        for packet in self._queue:
+            if packet.hashes.I0 == index:
+                marks |= packet.slot_mask
+        retire = self._retire_port
+        if retire is not None and not retire["config"]:
+            if hashes(retire["addr"], self._retired_history).I0 == index:
+                marks |= retire["slot_mask"]
+        return marks
 
     def _age(self, entry, head):
         return (entry - head) % self.window_depth

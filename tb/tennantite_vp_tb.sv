@@ -109,11 +109,13 @@ module tennantite_vp_tb;
   logic         strict_pending [256];
   int           lookup_edge [256];
 
-  // identifiers of the latest lookups
+  // identifiers of the latest lookups and of the youngest retired block
   logic [7:0]   recent_id [16];
   int           recent_count;
   int           recent_next;
   int           window_depth;
+  logic [7:0]   retired_id;
+  logic         retired_known;
 
   int           mismatches;
   int           failures;
@@ -201,6 +203,10 @@ module tennantite_vp_tb;
       strict_pending[lk_block_id] = 1'b0;
       lookup_edge[lk_block_id] = cycle;
     end
+    if (rt_valid && ready_before && !rt_config) begin
+      retired_id = rt_block_id;
+      retired_known = 1'b1;
+    end
     identifier_duty(cycle);
 
     // no packet accepted from the edge after the internal reset asserts until the sweep is over
@@ -233,10 +239,15 @@ module tennantite_vp_tb;
   endfunction
 
   // Fetch must not give a block an identifier that one of the last WINDOW_DEPTH lookups had, flushed
-  // lookups included. A flush names the youngest window entry with its identifier, so a reused one can
-  // keep blocks that the flush should remove.
+  // lookups included, nor the identifier of the youngest retired block. A flush names the youngest window
+  // entry with its identifier, so a reused one can keep blocks that the flush should remove. The youngest
+  // retired block is the one that a flush of every block in flight names, and a reset does not change it.
   task automatic identifier_duty(int cycle);
     logic reused;
+    if (lk_valid && first_low >= 0) begin
+      assert (!(retired_known && lk_block_id == retired_id))
+      else failure(cycle, $sformatf("identifier %0d of the youngest retired block given again", lk_block_id));
+    end
     if (reset_applied(cycle)) begin
       recent_count = 0;
       recent_next = 0;
@@ -391,6 +402,8 @@ module tennantite_vp_tb;
     reset_offers = 0;
     recent_count = 0;
     recent_next = 0;
+    retired_id = '0;
+    retired_known = 1'b0;
     load_start = -1.0;
     idle_start = -1.0;
     load_end = 0.0;

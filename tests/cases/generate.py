@@ -261,6 +261,7 @@ class Environment:
         self.next_id = 0
         self.ids_in_use = set()
         self.recent_ids = deque(maxlen=depth)
+        self.retired_id = None
         self.inflight = []
         self.by_edge = {}
         self.lookups = {}
@@ -297,7 +298,7 @@ class Environment:
     def free_id(self):
         for offset in range(self.id_pool):
             block_id = (self.next_id + offset) % self.id_pool
-            if block_id not in self.ids_in_use and block_id not in self.recent_ids:
+            if block_id not in self.ids_in_use and block_id not in self.recent_ids and block_id != self.retired_id:
                 return block_id
         return None
 
@@ -454,6 +455,7 @@ class Environment:
                 self.retire_accepts.append(edge)
                 self.offer.retired = True
                 self.last_retired = self.offer
+                self.retired_id = self.offer.block_id
                 self.release(self.offer)
             self.offer = None
 
@@ -860,8 +862,13 @@ def run_loops(env):
         blocks = [make_block(env, f"loop{size}_{n}", used, kinds) for n in range(size)]
         env.program(loop_stream(blocks), blocks)
         train(env, blocks, burst=6, pause=18, limit=1500)
+
+        # Drain first, so that the loop restarts from the trained base entry. Values in flight still
+        # derive from the instances that trained it, and the window passes them on for as long as an
+        # instance is in flight.
+        drain(env)
         bursts(env, 2, burst=6, pause=18)
-        bursts(env, 3, burst=6, pause=18, flags=EXPECT_VALID)
+        bursts(env, 3, burst=6, pause=18, flags=EXPECT_VALID | STRICT)
         drain(env)
     deep_loop(env, used)
     carry_sweep(env, used)
@@ -1734,8 +1741,11 @@ def run_reset_traffic(env):
         traffic(env, 300, fetch=0.7, flush_rate=0.01)
         drain(env)
     env.program(loop_stream(blocks[3:4]), blocks)
+    env.retire_gap = 4
     train(env, blocks[3:4], burst=6, pause=20, limit=1500)
-    bursts(env, 2, burst=6, pause=20, flags=EXPECT_VALID)
+    clean(env, blocks[3])
+    env.program(loop_stream(blocks[3:4]), blocks)
+    bursts(env, 2, burst=6, pause=20, flags=EXPECT_VALID | STRICT)
     drain(env)
 
 
@@ -1749,7 +1759,8 @@ def run_reset_idle(env):
     finish_sweep(env)
     env.program(loop_stream([a, b]), [a, b])
     train(env, [a, b], burst=6, pause=20, limit=1500)
-    bursts(env, 2, burst=6, pause=20, flags=EXPECT_VALID)
+    drain(env)
+    bursts(env, 2, burst=6, pause=20, flags=EXPECT_VALID | STRICT)
 
     env.configure(configuration(enable=0, base_disable=1, tagged_disable=0xF, base_threshold=1,
                                 tagged_threshold=0))
@@ -1773,7 +1784,8 @@ def run_reset_idle(env):
         raise GenerationError("reset_idle: no base confidence trained before the threshold check")
     env.program(loop_stream([a, b]), [a, b])
     train(env, [a, b], burst=6, pause=20, limit=1500)
-    bursts(env, 2, burst=6, pause=20, flags=EXPECT_VALID)
+    drain(env)
+    bursts(env, 2, burst=6, pause=20, flags=EXPECT_VALID | STRICT)
     drain(env)
     sweep_lookups(env, used)
 
@@ -2035,6 +2047,7 @@ def run_identifier_reuse(env):
 
     env.program(iter([v]), blocks)
     env.recent_ids.clear()
+    env.retired_id = None
     env.next_id = records[0].block_id
     reused = env.fetch()
     if reused.block_id != records[0].block_id:
@@ -2043,6 +2056,177 @@ def run_identifier_reuse(env):
     idle(env, 6)
     env.cycle(None, flush=records[0])
     env.retire_budget = None
+    drain(env)
+
+
+# Block A owns its base entry with an exact stride in every slot at full confidence, trained one instance
+# at a time with each update written before the next lookup. B shares A's base index with another tag,
+# and the other blocks all have base indices of their own.
+def stale_setup(env):
+    used = set()
+    first, second = alias_pair(env, used)
+    a = Block("A", first, [stride(0x4000 * (i + 1), 8 * i + 8) for i in range(8)], history=1, junk_seed=21)
+    b = Block("B", second, [stride(0x9000 + i, 3) for i in range(8)], history=2, junk_seed=22)
+    others = [make_block(env, name, used, ("small", "constant"), history=3) for name in ("P1", "P2")]
+    fillers = [make_block(env, f"F{n}", used, ("small", "constant"), history=4 + n) for n in range(3)]
+    env.blocks = [a, b] + others + fillers
+    env.retire_delay = (1, 1)
+    env.retire_gap = 0
+    reset(env)
+    finish_sweep(env)
+    start = env.edge
+    while not trained(env, a):
+        if env.edge - start > 2000:
+            raise GenerationError(f"{env.name}: A not trained")
+        alone(env, block=a)
+    alone(env, STRICT | EXPECT_VALID, block=a)
+    return a, b, others, fillers
+
+
+# Lookups of the filler blocks at every edge, with block in place of the filler at position critical.
+# Retire offers the next offers[k] packets from position k on, one an edge, and nothing else.
+def every_edge(env, fillers, count, block=None, critical=None, flags=0, offers=None):
+    sequence = [fillers[k % len(fillers)] for k in range(count)]
+    if block is not None:
+        sequence[critical] = block
+    env.program(iter(sequence), env.blocks)
+    records = []
+    for k in range(count):
+        if offers and k in offers:
+            env.retire_budget = offers[k]
+        record = env.fetch(flags if k == critical else 0)
+        records.append(record)
+        env.cycle(record)
+    return records
+
+
+def held_lookups(env, blocks):
+    env.program(iter(blocks), env.blocks)
+    env.retire_budget = 0
+    records = []
+    for _ in blocks:
+        records.append(env.fetch())
+        env.cycle(records[-1])
+    idle(env, 6)
+    for record in records:
+        if not record.returned:
+            raise GenerationError(f"{env.name}: lookup of {record.block.name} got no response")
+    return records
+
+
+# retire drains at one packet in five edges, so that no packet is dropped
+def paced_drain(env):
+    env.retire_gap = 5
+    drain(env, quiet=10)
+    env.retire_gap = 0
+
+
+def check_right(env, record):
+    if record.slot_valid != 0xFF or record.values != record.instance.values:
+        raise GenerationError(f"{env.name}: lookup of {record.block.name} at edge {record.edge} not right and "
+                              f"valid: slot valid {record.slot_valid:#04x}")
+
+
+def window_holds(env, record):
+    return any(entry.valid and entry.block_id == record.block_id for entry in env.model.window)
+
+
+# P1's and P2's packets fill the queue behind lookups at every edge from edge e, and X's packet is
+# dropped at t+1, one edge after the lookup of A at t = e+5. The drop invalidates X's window entry at
+# t+2, before the window search of the lookup at t. Lookups of A at t-1 and t+1 are run too.
+def run_late_drop(env):
+    a, _, others, fillers = stale_setup(env)
+    index = hashed(a.addr).I0
+    for offset in (0, -1, 1):
+        p1, p2, x = held_lookups(env, others + [a])
+        check_right(env, x)
+        e = env.edge
+        every_edge(env, fillers, 10, block=a, critical=5 + offset, flags=STRICT, offers={0: 2, 6: 1})
+        if env.retire_accepts[-3:] != [e, e + 1, e + 6] or not x.retired:
+            raise GenerationError(f"late_drop: packets accepted at {env.retire_accepts[-3:]}, not e, e+1, e+6 "
+                                  f"with e = {e}")
+        if env.model.stale(index) != 0xFF or window_holds(env, x):
+            raise GenerationError(f"late_drop: X was not dropped, stale bits {env.model.stale(index):#04x}")
+        paced_drain(env)
+        alone(env, STRICT | EXPECT_VALID, block=a)
+
+
+# X is dropped behind P1 and P2, both are written in a pause, and Y of block B, with A's base index,
+# takes the stale bits at edge u while lookups at every edge keep its write out. The entry keeps A's tag
+# and the last values from before X until Y's write, so the lookup of A at u+4 must not be predicted.
+def run_alias_take(env):
+    a, b, others, fillers = stale_setup(env)
+    index = hashed(a.addr).I0
+    p1, p2, x, y = held_lookups(env, others + [a, b])
+    check_right(env, x)
+    every_edge(env, fillers, 6, offers={0: 3})
+    if env.model.stale(index) != 0xFF or window_holds(env, x):
+        raise GenerationError(f"alias_take: X was not dropped, stale bits {env.model.stale(index):#04x}")
+    idle(env, 14)
+    if env.model.queue_occupancy or env.model.accepting:
+        raise GenerationError("alias_take: P1 and P2 not written in the pause")
+    u = env.edge
+    every_edge(env, fillers, 9, block=a, critical=4, flags=STRICT | EXPECT_INVALID, offers={0: 1})
+    if env.retire_accepts[-1] != u or not y.retired:
+        raise GenerationError(f"alias_take: Y accepted at {env.retire_accepts[-1]}, not u = {u}")
+    if env.model.stale(index) != 0 or env.model.queue_occupancy != 1 or not owner(env, a):
+        raise GenerationError("alias_take: Y did not take the stale bits or was written")
+    paced_drain(env)
+
+
+# X's packet enters the empty queue at edge v and waits behind lookups at every edge, while
+# WINDOW_DEPTH + 2 more lookups overwrite X's window entry. The lookup of A at v + WINDOW_DEPTH + 3 then
+# finds only the base entry from before X.
+def run_waiting_update(env):
+    a, _, _, fillers = stale_setup(env)
+    for round in range(2):
+        x = held_lookups(env, [a])[0]
+        check_right(env, x)
+        v = env.edge
+        critical = env.depth + 3
+        every_edge(env, fillers, critical + 5, block=a, critical=critical, flags=STRICT | EXPECT_INVALID,
+                   offers={0: 1})
+        if env.retire_accepts[-1] != v or not x.retired:
+            raise GenerationError(f"waiting_update: X accepted at {env.retire_accepts[-1]}, not v = {v}")
+        if env.model.queue_occupancy != 1 or env.model.queue[0].block_id != x.block_id or window_holds(env, x):
+            raise GenerationError("waiting_update: X was read, or its window entry was not overwritten")
+        paced_drain(env)
+        alone(env, STRICT | EXPECT_VALID, block=a)
+
+
+# A bad input for the bench: the case of a flush that names the youngest retired block while a block in
+# flight holds its identifier, with the duty broken. W retires and is written, and WINDOW_DEPTH lookups
+# later V gets W's identifier on the path that the flush removes. The flush that names W finds V and
+# keeps the flushed instance of A, so the next lookup of A is predicted two strides ahead. The vectors
+# follow the model, so only the bench's check of the duty fails.
+def run_retired_reuse(env):
+    a, _, others, fillers = stale_setup(env)
+    used = {hashed(block.addr).I0 for block in env.blocks}
+    w = make_block(env, "W", used, ("small", "constant"), history=0x3)
+    v = make_block(env, "V", used, ("small", "constant"), history=0x3)
+    env.blocks += [w, v]
+    retired = alone(env, block=w)
+    if env.retired_id != retired.block_id:
+        raise GenerationError("checks/retired_reuse: W is not the youngest retired block")
+
+    flushed = [fillers[k % len(fillers)] for k in range(env.depth - 1)] + [a, v]
+    records = []
+    for block in flushed:
+        if block is v:
+            env.retired_id = None
+            env.next_id = retired.block_id
+        records.append(env.wrong(block))
+        env.cycle(records[-1])
+    if records[-1].block_id != retired.block_id:
+        raise GenerationError("checks/retired_reuse: V did not get the identifier of W")
+    idle(env, 6)
+    env.cycle(None, flush=retired)
+    if not window_holds(env, records[-2]):
+        raise GenerationError("checks/retired_reuse: the flush removed the flushed instance of A")
+    idle(env, 2)
+    record = alone(env, block=a)
+    if record.slot_valid != 0xFF or record.values == record.instance.values:
+        raise GenerationError("checks/retired_reuse: A was not predicted from its flushed instance")
     drain(env)
 
 
@@ -2060,6 +2244,10 @@ RUNS = {
     "random": run_random,
     "split_overflow": run_split_overflow,
     "checks/identifier_reuse": run_identifier_reuse,
+    "late_drop": run_late_drop,
+    "alias_take": run_alias_take,
+    "waiting_update": run_waiting_update,
+    "checks/retired_reuse": run_retired_reuse,
 }
 
 

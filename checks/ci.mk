@@ -13,19 +13,29 @@ CI_STEPS := ci-function fourstate ci-flow flow-guard ci-early floorplan-check ch
 .PHONY: ci ci-function ci-flow ci-early fourstate flow-guard floorplan-check checks-fail
 .PHONY: scan-shift slvt-share idle-power clock-tree signoff-checks checks-fail-final
 
-# every step runs. A failed step whose name stands as a key in signoff/pending is open and lets the run
-# pass; a listed step that passes fails the run, because its row must then be removed.
+# every step runs. A failed step is open when its last verdict line (NAME FAIL: item, item) names only
+# items that stand as STEP/ITEM keys in signoff/pending. A step without that line is never open, and a
+# listed item that passes fails the run, because its row must then be removed.
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; failures=""; open=""; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  listed=$$(awk -v key="$$step" '$$1 == key' signoff/pending 2>/dev/null); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    if [ -n "$$listed" ]; then failed=$$((failed + 1)); failures="$$failures $$step(passes,row-in-pending)"; \
-	    else passed=$$((passed + 1)); fi; \
-	  elif [ -n "$$listed" ]; then open="$$open $$step"; echo "== $$step is open: $$listed"; \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "== $$step failed"; fi; \
+	  echo "== $$step"; log=$(CI_DIR)/$$step.log; \
+	  { $(MAKE) --no-print-directory $$step; echo $$? > $$log.status; } 2>&1 | tee $$log; \
+	  status=$$(cat $$log.status); \
+	  listed=$$(awk -v key="$$step/" 'index($$1, key) == 1 {print substr($$1, length(key) + 1)}' signoff/pending 2>/dev/null); \
+	  items=$$(grep -E "^[A-Z][A-Z ]* (PASS|FAIL|ERROR)" $$log | tail -n 1 | sed -n -E "s/^[A-Z][A-Z ]* FAIL: ([a-z_]+(, [a-z_]+)*)$$/\1/p" | tr -d ,); \
+	  unlisted=$$(for item in $$items; do echo "$$listed" | grep -qxF $$item || printf "%s," $$item; done); \
+	  passing=$$(for item in $$listed; do echo "$$items" | tr " " "\n" | grep -qxF $$item || printf "%s," $$item; done); \
+	  if [ "$$status" = 0 ] && [ -z "$$listed" ]; then passed=$$((passed + 1)); \
+	  elif [ "$$status" != 0 ] && [ -n "$$items" ] && [ -z "$$unlisted$$passing" ]; then \
+	    open="$$open $$step"; echo "== $$step is open:"; awk -v key="$$step/" 'index($$1, key) == 1' signoff/pending; \
+	  else \
+	    detail="$${unlisted:+not-in-pending=$${unlisted%,};}$${passing:+passes=$${passing%,},row-in-pending}"; \
+	    [ "$$status" != 0 ] && [ -z "$$items" ] && detail="no-verdict"; \
+	    [ -n "$$listed" ] && detail="($${detail%;})" || detail=""; \
+	    failed=$$((failed + 1)); failures="$$failures $$step$$detail"; echo "== $$step failed$$detail"; \
+	  fi; \
 	done; \
 	echo "open:$${open:- none}"; \
 	echo "failed:$${failures:- none}"; \
@@ -49,10 +59,10 @@ fourstate:
 
 flow-guard:
 	@mkdir -p $(CHECKS_DIR)
-	GUARD_DB=$(PLACED_DB) GUARD_SDC=constraints/func.sdc GUARD_MODE=func $(CHECK_OPENROAD) checks/flow_guard.tcl \
+	GUARD_DB=$(PLACED_DB) GUARD_SDC=constraints/func.sdc $(CHECK_OPENROAD) checks/flow_guard.tcl \
 	  > $(CHECKS_DIR)/flow_guard_func.log 2>&1 || { grep -E "^(FAIL|FLOW GUARD)" $(CHECKS_DIR)/flow_guard_func.log | head -40; exit 1; }
 	@grep -E "^(unconstrained|macros:|unconnected|FLOW GUARD)" $(CHECKS_DIR)/flow_guard_func.log
-	GUARD_DB=$(PLACED_DB) GUARD_SDC=constraints/shift.sdc GUARD_MODE=shift $(CHECK_OPENROAD) checks/flow_guard.tcl \
+	GUARD_DB=$(PLACED_DB) GUARD_SDC=constraints/shift.sdc $(CHECK_OPENROAD) checks/flow_guard.tcl \
 	  > $(CHECKS_DIR)/flow_guard_shift.log 2>&1 || { grep -E "^(FAIL|FLOW GUARD)" $(CHECKS_DIR)/flow_guard_shift.log | head -40; exit 1; }
 	@grep -E "^FLOW GUARD" $(CHECKS_DIR)/flow_guard_shift.log
 
@@ -98,6 +108,8 @@ checks-fail:
 	  python3 checks/fourstate.py --files tests/cases/checks/fourstate_unreset.sv --out $(BAD_DIR)/fourstate
 	GUARD_DB=$(PLACED_DB) GUARD_SDC=tests/cases/checks/flow_guard_unmatched.sdc \
 	  $(EXPECT_FAILURE) $(BAD_DIR)/flow_guard_sdc.log "constraint does not apply" $(CHECK_OPENROAD) checks/flow_guard.tcl
+	GUARD_DB=$(PLACED_DB) GUARD_SDC=tests/cases/checks/shift_scan_en_held.sdc \
+	  $(EXPECT_FAILURE) $(BAD_DIR)/flow_guard_shift.log "endpoint .* is unconstrained" $(CHECK_OPENROAD) checks/flow_guard.tcl
 	$(CHECK_OPENROAD) -python tests/cases/checks/damage_placed.py $(PLACED_DB) $(BAD_DIR)/3_place_damaged.odb > $(BAD_DIR)/damage.log 2>&1 \
 	  || { tail -5 $(BAD_DIR)/damage.log; exit 1; }
 	GUARD_DB=$(BAD_DIR)/3_place_damaged.odb \
@@ -106,12 +118,18 @@ checks-fail:
 	$(EXPECT_FAILURE) $(BAD_DIR)/floorplan_check.log "FAIL macro_orientation" \
 	  $(CHECK_OPENROAD) -python checks/floorplan_check.py --floorplan $(FLOORPLAN_DB) --placed $(BAD_DIR)/3_place_damaged.odb
 	@grep -E "^FAIL routing_layers" $(BAD_DIR)/floorplan_check.log
+	$(EXPECT_FAILURE) $(BAD_DIR)/ci_damaged.log "^failed: floorplan-check\(not-in-pending=.*macro_orientation" \
+	  $(MAKE) --no-print-directory ci CI_STEPS=floorplan-check PLACED_DB=$(BAD_DIR)/3_place_damaged.odb CHECKS_DIR=$(BAD_DIR)/ci CI_DIR=$(BAD_DIR)/ci
+	$(EXPECT_FAILURE) $(BAD_DIR)/ci_missing.log "^failed: floorplan-check\(no-verdict\)" \
+	  $(MAKE) --no-print-directory ci CI_STEPS=floorplan-check FLOORPLAN_DB=$(BAD_DIR)/missing.odb CHECKS_DIR=$(BAD_DIR)/ci CI_DIR=$(BAD_DIR)/ci
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(BAD_DIR)/bench --top-module tennantite_vp_tb \
 	  -o bench -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  rtl/models/*.sv rtl/*.sv tb/tennantite_vp_tb.sv > $(BAD_DIR)/bench_build.log 2>&1 \
 	  || { tail -20 $(BAD_DIR)/bench_build.log; exit 1; }
 	$(EXPECT_FAILURE) $(BAD_DIR)/identifier_reuse.log "identifier [0-9]+ given again within" \
 	  $(BAD_DIR)/bench/bench +test=checks/identifier_reuse +period_ns=1.25
+	$(EXPECT_FAILURE) $(BAD_DIR)/retired_reuse.log "identifier [0-9]+ of the youngest retired block given again" \
+	  $(BAD_DIR)/bench/bench +test=checks/retired_reuse +period_ns=1.25
 
 # the later stages' own checks on their bad inputs, once the routed design exists
 checks-fail-final:

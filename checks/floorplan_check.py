@@ -37,13 +37,13 @@ def verdict(name, passed, figure):
 
 def load(path):
     if not os.path.exists(path):
-        print(f"FLOORPLAN CHECK FAIL: {path} is missing")
+        print(f"FLOORPLAN CHECK ERROR: {path} is missing")
         sys.exit(1)
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     block = db.getChip().getBlock()
     if block is None:
-        print(f"FLOORPLAN CHECK FAIL: {path} holds no block")
+        print(f"FLOORPLAN CHECK ERROR: {path} holds no block")
         sys.exit(1)
     return db, block
 
@@ -84,7 +84,7 @@ verdict("macros", not missing and not extra,
         f"{len(macros)} macros" + (f", missing {' '.join(missing)}" if missing else "") +
         (f", unexpected {' '.join(extra)}" if extra else ""))
 if missing or extra:
-    print(f"FLOORPLAN CHECK FAIL: {len(failures)} of the checks failed")
+    print("FLOORPLAN CHECK ERROR: the later items need the ten macros by name and were not run")
     sys.exit(1)
 
 # keep-outs: a halo, a placement blockage, or rows held back from every side that faces free core
@@ -265,6 +265,7 @@ verdict("routing_layers", settings == SIGNAL_LAYERS and not outside,
         f"pins on {' '.join(sorted(pin_layers))}"
         + (f"; pins outside: {' '.join(outside)}" if outside else ""))
 
+# the verdict comes only after every item has run, because CI takes the failed items from this line
 if failures:
     print(f"FLOORPLAN CHECK FAIL: {', '.join(failures)}")
     sys.exit(1)

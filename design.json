@@ -48,10 +48,7 @@
       "+test=reset_idle",
       "+test=retire_window",
       "+test=random",
-      "+test=split_overflow",
-      "+test=late_drop",
-      "+test=alias_take",
-      "+test=waiting_update"
+      "+test=split_overflow"
     ]
   },
   "spec": "doc/specification.rst",

@@ -176,10 +176,11 @@ R2-6 was found while the tests of that change were written and is open.
        not yet written (in its accept cycle, dropped or queued, and in either queue entry). A marked slot
        is neither confident nor holds a usable last value, and its mark travels with the forward and the
        window entry (specification, Last value).
-     - bench ``overflow`` (dropped retire on a trained loop, then lookups with nothing in flight, through
-       the forward and through the window), ``late_drop`` (a drop one edge after the lookup, and lookups
-       one edge earlier and later), ``alias_take`` (a packet of another block takes the stale bits) and
-       ``waiting_update`` (an update waits while its block leaves the window); model tests of dropped
+     - bench ``overflow``: a dropped retire on a trained loop, then lookups with nothing in flight,
+       through the forward and through the window, followed by the cases ``late_drop`` (a drop one edge
+       after the lookup, and lookups one edge earlier and later), ``alias_take`` (a packet of another
+       block takes the stale bits) and ``waiting_update`` (an update waits while its block leaves the
+       window), which fail on the RTL before commit 8392207; model tests of dropped
        updates, of drops accepted around the lookup's edge, of a waiting update and of a take by another
        block
    * - R2-2

@@ -2230,11 +2230,20 @@ def run_retired_reuse(env):
     drain(env)
 
 
+# the cases of retire packets that are accepted and not yet written follow the overflow run, since the
+# bench holds at most twelve runs
+def run_overflow_and_unwritten(env):
+    run_overflow(env)
+    run_late_drop(env)
+    run_alias_take(env)
+    run_waiting_update(env)
+
+
 RUNS = {
     "workload": run_workload,
     "loops": run_loops,
     "flush": run_flush,
-    "overflow": run_overflow,
+    "overflow": run_overflow_and_unwritten,
     "masks": run_masks,
     "alias": run_alias,
     "config": run_config,
@@ -2244,9 +2253,6 @@ RUNS = {
     "random": run_random,
     "split_overflow": run_split_overflow,
     "checks/identifier_reuse": run_identifier_reuse,
-    "late_drop": run_late_drop,
-    "alias_take": run_alias_take,
-    "waiting_update": run_waiting_update,
     "checks/retired_reuse": run_retired_reuse,
 }
 

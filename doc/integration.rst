@@ -148,10 +148,11 @@ pattern arrives at ``scan_out`` inverted when the chain length is odd. The order
 written to ``build/pnr/reports/scan_chains.txt``. Shift runs at 100 MHz. In ``shift`` every input
 arrives 5 ns after the clock and every output is required 5 ns before it.
 
-OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so with
-``tennantite_vp_shift.sdc`` it leaves the registers behind the gates untimed (22,964 unconstrained
-endpoints, R07). Sign-off times them, and a top that times the block's netlist in ``shift`` with OpenSTA
-must not take those paths as met.
+``tennantite_vp_shift.sdc`` leaves ``scan_en`` free, so OpenSTA passes the clock through every clock
+gate in ``shift`` and times every register there, the paths from ``scan_en`` to the scan enables of the
+flip-flops and to the test enables of the clock gates included (no unconstrained endpoint on R16's
+placed database). A top that holds ``scan_en`` at 1 by case analysis leaves the registers behind the
+gates without a clock in OpenSTA (23,140 unconstrained endpoints on the same database).
 
 Port budgets
 ------------
@@ -166,7 +167,7 @@ must hold until the mean clock arrival of the edge that samples it.
    * - edge
      - ports
      - direction
-     - budget in ``func`` at 800 MHz
+     - budget (in ``func`` at 800 MHz unless stated)
    * - west
      - ``lk_*``
      - in
@@ -184,9 +185,13 @@ must hold until the mean clock arrival of the edge that samples it.
      - out
      - required 625 ps before the next clock
    * - north
-     - ``scan_en``, ``scan_in``
+     - ``scan_in``
      - in
      - arrives 560 ps after the clock
+   * - north
+     - ``scan_en``
+     - in
+     - arrives 5 ns after the clock in ``shift`` at 100 MHz, held at 0 in ``func``
    * - north
      - ``scan_out``
      - out

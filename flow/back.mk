@@ -14,9 +14,11 @@ HOLD_MARGIN ?= 10
 # routing repairs hold with 5 ps more
 ROUTE_HOLD_MARGIN ?= 15
 # The closure ECO works on the extracted parasitics that sign-off reads, and the constraints
-# carry 38 ps of setup and 8 ps of hold uncertainty, so 2 ps covers rounding.
+# carry 38 ps of setup and 8 ps of hold uncertainty, so 2 ps covers rounding for setup. Hold
+# needs more: in R16 the ECO brought u_update/tag_hit[2]_reg to +3.1 ps and the reroute of the
+# changed nets left it at -1.6 ps, and R14's sign-off read hold 2.6 ps below the flow's report.
 ECO_SETUP_MARGIN ?= 2
-ECO_HOLD_MARGIN ?= 2
+ECO_HOLD_MARGIN ?= 10
 
 export QT_QPA_PLATFORM := offscreen
 export PNR_DIR RELEASE_DIR SDC_FUNC SDC_SHIFT PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN

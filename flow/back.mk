@@ -13,11 +13,12 @@ HOLD_MARGIN ?= 10
 # R07's global-route estimate read hold 9 ps better than extraction at FF (10.0 against 0.7), so
 # routing repairs hold with 5 ps more
 ROUTE_HOLD_MARGIN ?= 15
-# The closure ECO works on the extracted parasitics that sign-off reads, and the constraints
-# carry 38 ps of setup and 8 ps of hold uncertainty, so 2 ps covers rounding for setup. Hold
-# needs more: in R16 the ECO brought u_update/tag_hit[2]_reg to +3.1 ps and the reroute of the
-# changed nets left it at -1.6 ps, and R14's sign-off read hold 2.6 ps below the flow's report.
-ECO_SETUP_MARGIN ?= 2
+# The closure ECO works on the extracted parasitics that sign-off reads, but the reroute of the
+# changed nets moves the slack it leaves. In R16 the ECO brought u_update/tag_hit[2]_reg to
+# +3.1 ps of hold and the reroute left -1.6 ps, and with that repaired, the setup path into
+# u_update/head_stale[6]_reg went from +2.6 to -0.6 ps. R14's sign-off read setup 0.2 ps and hold
+# 2.6 ps below the flow's final report. The margins cover both.
+ECO_SETUP_MARGIN ?= 6
 ECO_HOLD_MARGIN ?= 10
 
 export QT_QPA_PLATFORM := offscreen

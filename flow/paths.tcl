@@ -20,6 +20,14 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap fano
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $file
 report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $file
 
+# scan_en has its budget in shift alone
+if {$mode eq "shift"} {
+  foreach check {max min} {
+    report_checks -from [get_ports scan_en] -path_delay $check -format end -digits 1 >> $file
+    report_checks -from [get_ports scan_en] -path_delay $check -format end -digits 1
+  }
+}
+
 set hold_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match hold* [$inst getName]]} { incr hold_buffers }

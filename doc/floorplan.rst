@@ -183,16 +183,18 @@ does (5% of the period, 62.5 ps, at every corner), and gives the RVT buffer that
 one's clock pin its LVT twin, which has the same footprint and pins, aiming at 50 ps (R14: the
 head of scan chain 0, whose leaf buffer sits at the end of a long wire from its parent, came from
 +64.4 to under 50 ps at SS and +51.3 ps at FF). An early port register, or one whose driver is no
-buffer, is listed and left to sign-off. It repairs slew and capacitance with 2% of margin, setup and hold with
-2 ps, on the extracted parasitics that sign-off reads, whose constraints carry 38 ps of setup and
-8 ps of hold uncertainty. With nothing to repair it passes the routed database on unchanged.
+buffer, is listed and left to sign-off. It repairs slew and capacitance with 2% of margin, setup with
+6 ps and hold with 10 ps, on the extracted parasitics that sign-off reads. The margins cover what
+the reroute of the changed nets takes back (up to 3.2 ps of setup and 4.7 ps of hold in R16) and
+the difference between the flow's final report and sign-off (0.2 ps of setup and 2.6 ps of hold in
+R14). With nothing to repair it passes the routed database on unchanged.
 Otherwise cells that the repair left alone are locked during legalisation, and the nets on new,
 moved or resized cells and on the cells beside them, nets that gained or lost a pin, nets whose
 lower wires pass over a changed cell and nets whose wire is split on one of their own pins at a
 gcell line are routed again. The last group stopped R09's detailed route with DRT-1231
 (runs/R10_closure.rst). A routing or antenna violation left after the ECO's detailed route fails
 the stage. OpenROAD has no incremental detailed route, so any repair costs a detailed route over
-the whole die (1 h 35 min on fourteen threads in R11, 27 to 30 min in R14 on the machine of that session). A new net that the repair makes (a hold
+the whole die (1 h 35 min on fourteen threads in R11, 27 to 43 min in R14 and R16 on the machine of those sessions). A new net that the repair makes (a hold
 buffer's) has no parasitics in that session and is timed without wire until the next extraction.
 
 Up to R11 the ECO split the clock leaves near the slew limit, and in R11 that failed in two ways

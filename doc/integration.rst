@@ -4,8 +4,8 @@ Integration notes
 ``tennantite_vp`` is delivered as a hard block for core integration. It has one clock, one
 asynchronous reset and eight scan chains, and every signal port is registered inside the block, so no
 port path passes through an SRAM macro. Every figure below names the run whose final database it
-was measured on. R14 is the run of release 1.0 (see the README for its sign-off verdict); a figure
-that names R07 was not measured again on R14.
+was measured on. R16 is the run of the current design, commit 8392207 and later (see the README for
+its sign-off verdict); a figure that names R07 was not measured again on R16.
 
 Views
 -----
@@ -58,8 +58,8 @@ obstructed over the whole outline.
 
 The constraint files are written from the final database in each mode. Their numbers are resolved,
 and they source nothing outside the block. The port budgets in them are given against one register's
-clock pin, the register nearest the mean clock arrival (``u_lookup/u_window/entry_value[4012]_reg/CLK``
-in ``func`` and ``u_update/accept_valid_reg/CLK`` in ``shift``, R14). These files time the block's own netlist and
+clock pin, the register nearest the mean clock arrival (``u_lookup/u_window/entry_value[1786]_reg/CLK``
+in ``func`` and in ``shift``, R16). These files time the block's own netlist and
 SPEF. At the top, with the timing model, the same budgets count from the clock at ``clk`` plus the
 insertion delay below.
 
@@ -79,28 +79,28 @@ on ``clk``. The timing model gives the same spread as ``min_clock_tree_path`` an
      - earliest to latest register (ps)
      - run
    * - SS
-     - 396.0
-     - 291.5 to 494.6
-     - R14
+     - 390.4
+     - 296.2 to 500.6
+     - R16
    * - TT
-     - 291.0
-     - 204.5 to 387.0
-     - R14
+     - 285.8
+     - 208.7 to 386.9
+     - R16
    * - FF
-     - 230.2
-     - 156.0 to 320.8
-     - R14
+     - 225.3
+     - 159.8 to 317.3
+     - R16
 
 The port budgets count from the mean register arrival. The chip's tree must therefore deliver the
 edge at ``clk`` earlier than at the registers that face the block's ports, by the mean arrival of the
 table. A tree builder at the top takes the block as a clock sink with that insertion delay. The
-constraints drive every input with a BUFx4, and with that driver the mean arrival at SS is 440.0 ps
-and at FF 235.7 ps (R14).
+constraints drive every input with a BUFx4, and with that driver the mean arrival at SS is 432.6 ps
+and at FF 230.5 ps (R16).
 
 The timing model gives ``clk`` the load of the whole net behind the pin, wire to the two first
-clock buffers included, as extracted: 21.7 fF at SS, 22.0 fF at TT and 22.6 fF at FF (R14). The
+clock buffers included, as extracted: 20.4 fF at SS, 20.8 fF at TT and 21.3 fF at FF (R16). The
 top's clock driver must be sized for that load; the insertion delays in the table above are
-given without a driver, and a BUFx4 adds 44 ps at SS.
+given without a driver, and a BUFx4 adds 42 ps at SS.
 
 Reset
 -----
@@ -132,16 +132,16 @@ operation and 1 for the whole shift, and ``rst_n`` must be held at 1 while the c
      - run
    * - 0
      - 1,613
-     - R14
+     - R16
    * - 1
      - 1,612
-     - R14
+     - R16
    * - 2
      - 1,614
-     - R14
+     - R16
    * - 3 to 7
      - 1,612 each
-     - R14
+     - R16
 
 The scan flip-flops (SDFH) have only an inverting output, so a chain inverts at every stage, and a
 pattern arrives at ``scan_out`` inverted when the chain length is odd. The order of each chain is
@@ -242,11 +242,11 @@ below depend on it.
    * - VDD
      - 5.67 mV, 0.81%
      - 40%
-     - R14
+     - R16
    * - VSS
-     - 6.28 mV, 0.90%
+     - 6.29 mV, 0.90%
      - 45%
-     - R14
+     - R16
 
 The drops of the chip's grid and bumps add to the block's, so the chip has 1.10% of the supply
 left on the worse rail (VSS) for its own share.
@@ -271,7 +271,7 @@ late analysis). Each output has one clock-to-output table, the late analysis's d
 early analysis uses as well, and each input one setup and one hold margin. The block's own
 early analysis propagates smaller slews and pin capacitances through the ten stages of its
 clock tree and the port path, so its early launch of ``pr_value[469]_reg`` at SS came 27 ps
-earlier than the late one beyond the derates. The model therefore reads every hold check, and
+earlier than the late one beyond the derates (R14). The model therefore reads every hold check, and
 most setup checks, better than the block itself.
 
 .. list-table::
@@ -282,23 +282,23 @@ most setup checks, better than the block itself.
      - FF (ps)
      - run
    * - input setup
-     - +38.0 (``scan_in[0]``)
-     - +25.6 (``scan_in[0]``)
-     - R14
+     - +31.3 (``rt_value[463]``)
+     - +20.2 (``rt_value[463]``)
+     - R16
    * - input hold
-     - +40.4 (``lk_valid``)
-     - +17.3 (``scan_in[0]``)
-     - R14
+     - +40.7 (``lk_valid``)
+     - +14.8 (``lk_valid``)
+     - R16
    * - output setup
-     - +6.3 (``rt_ready``)
-     - -6.8 (``pr_value[37]``)
-     - R14
+     - +6.6 (``rt_ready``)
+     - -6.1 (``pr_value[45]``)
+     - R16
    * - output hold
-     - +48.3 (``pr_value[469]``)
-     - +26.0 (``pr_value[469]``)
-     - R14
+     - +50.3 (``pr_value[18]``)
+     - +27.7 (``pr_value[18]``)
+     - R16
 
-The project's check allows 10% of the clock insertion (49.5 ps at SS, 32.1 ps at FF); this is an
+The project's check allows 10% of the clock insertion (50.8 ps at SS, 33.2 ps at FF, R16); this is an
 allowance, not a bound derived from the two effects above, and R13's views exceeded it by 1.3 ps
 at SS. The top must keep these differences as margin on the block's ports, or time the ports
 against the block's netlist and SPEF, which the views include.

@@ -157,3 +157,14 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0 (router, also after the ECO), signoff drc pass
      - 23,280, 60%
+   * - R16
+     - 8392207 from a fresh clone with an empty build folder; ECO again on bd0eed9 and fdeadf6,
+       sign-off on 6f6c68f, RTL 8392207
+     - routed, three closure ECO passes, GDS, views, whole sign-off (SIGNOFF FAIL on one clock-pin
+       slew at TT), own checks
+     - -26.9 before the ECO (extracted); +8.2 at sign-off
+     - -0.040 before the ECO, 0 at sign-off
+     - +9.8 at FF at sign-off
+     - 0
+     - 0 (router, also after each ECO), signoff drc pass
+     - 23,449, 61%

@@ -9,94 +9,87 @@ valid/ready link, and the block trains its tables in cycles that lookups leave f
 level, `tennantite_vp`, on ASAP7 at 800 MHz with ten single-port SRAM macros of the new SRAM release,
 which withdraws the 256x256 macro.
 
-![routed layout of run R14](doc/layout.png)
+![routed layout of run R16](doc/layout.png)
 
-The RTL was frozen at commit f34cdb1. One change was made after freeze, at commit 7f6bcef, for
-findings R2-1 and R2-2 of the review of the design changes (specification, section RTL freeze). The
-specification is [doc/specification.rst](doc/specification.rst), the ports and the order of colliding
-requests are in [doc/interface.rst](doc/interface.rst), and the floorplan, grid, clocking and budgets
-are in [doc/floorplan.rst](doc/floorplan.rst). The review findings and the tests that cover them are in
+The RTL was frozen at commit f34cdb1. Two changes were made after freeze for findings of the review
+of the design changes (specification, section RTL freeze): commit 7f6bcef for R2-1 and R2-2, and
+commit 8392207 for the cases of R2-1 that the first left open. The specification is
+[doc/specification.rst](doc/specification.rst), the ports and the order of colliding requests are
+in [doc/interface.rst](doc/interface.rst), and the floorplan, grid, clocking and budgets are in
+[doc/floorplan.rst](doc/floorplan.rst). The review findings and the tests that cover them are in
 [doc/design_review.rst](doc/design_review.rst), and what core integration receives is in
 [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-**Run R14 gave SIGNOFF PASS at `tennantite_vp`** (28 checks passed, record
-[runs/R14_clean_checkout.rst](runs/R14_clean_checkout.rst); its figures are in `runs/signoff.csv`).
-R14 is `make signoff SIGNOFF_ARGS=--record`: started on commit 856e4c5 (RTL 7f6bcef) in a clean
-checkout with an empty build folder, it built every stage to the routed database and first ended
-SIGNOFF FAIL on one clock item (the head of scan chain 0 clocked 64.6 ps after the register mean,
-against 62.5). The closure ECO gained a step for late port registers (commits d51fd6c and
-ac760a3), and `make signoff` ran again on the same build folder from the ECO stage, whose script
-had changed; every stage that it kept has the same inputs at ac760a3. The figures below are
-R14's final database on commit ac760a3, whose RTL, constraints, flow and sign-off configuration
-are those of release 1.0. Because R14 reached its result in two passes, run R15 repeated it in one:
-`make signoff` from a fresh clone of 0aca1e3 with an empty build folder, without `--record`, so
-that sign-off's `record` check compares its figures with R14's. R15 started at 17:58 and ended at about 20:33; its placement, clock-tree, routed, ECO and final databases (`3_place.odb` to `6_final.odb`)
-are byte for byte those of R14 (`cmp`, final database at 19:59), so one pass of `make signoff`
-from a clean checkout makes exactly the final database that release 1.0 rests on. R15's sign-off
-step gave **SIGNOFF PASS tennantite_vp: 28 passed**, `record` 22 of 22 within 2% of R14's figures
-(the same setup +1.5 ps and hold +0.5 ps); `lock` was not applicable in that clone, which has no
-locked copy beside it. Its own checks gave R14's results: scan shift, idle power, SLVT, four-state
-and flow guard pass, clock tree (101.0 ps at SS, 80.4 ps at FF) and floorplan utilisation fail as
-listed in `signoff/pending`, so `make signoff` exits 2. Open: the project's own clock tree check (register skew 101.0 ps at SS
-and 80.4 ps at FF against 62.5) and the floorplan check's utilisation item (54.33%); both are in
-`signoff/pending` and below.
+**Run R16 gave SIGNOFF FAIL at `tennantite_vp`: 26 checks passed, and `clocks` failed on one
+clock pin** (66.1 ps of slew at TT on `u_update/tag_hit[2]_reg/CLK`, against 60 ps). The current
+design is therefore not signed off. The item is listed in `signoff/pending`, under which sign-off
+reads it as open. R16 lays out commit 8392207 (the second RTL change after freeze, and `scan_en`
+timed in `shift`) in a fresh clone with an empty build folder: `make handoff paths` built every
+stage from the SRAM release to the routed database, the closure ECO ran twice more from the routed
+database after its hold margin (commit bd0eed9) and then its setup margin (commit fdeadf6) were
+raised, and `make signoff SIGNOFF_ARGS=--record` then ran in the same clone and build folder on
+commit 6f6c68f, which changed no stage's inputs and reran only `make paths`. The record is
+[runs/R16_unwritten_marks.rst](runs/R16_unwritten_marks.rst) and the figures are in
+`runs/signoff.csv`. Every stage's inputs are the same at the current commit. Own checks of R16:
+scan shift, idle power, SLVT, four-state and flow guard pass, and the clock tree and the floorplan
+utilisation fail as listed in `signoff/pending`, so `make signoff` exits 2.
 
 The design is one flat level, `tennantite_vp`. Timing is at SS, 0.63 V, 100 C in `func` unless
-stated. Figures that rest on the SRAM macros' abstract and typical-only views are estimates.
+stated. Figures that rest on the SRAM macros' abstract and typical-only views are estimates. Every
+figure below is R16's.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 800 MHz at SS with 5% OCV, hold at SS, TT and FF | setup +1.5 ps at SS; hold +0.5 ps (worst over the corners, at FF) | signoff `slack` (36 of 36 items), R14 |
-| scan shift | 100 MHz | passes; hold +45.1 ps at SS and +9.9 ps at FF in `shift` | signoff `slack`; `make paths`, R14 |
-| uncertainty, derates | setup 38 ps, hold 8 ps, 5% OCV, 10% on typical-only macros | as specified | signoff `sdc`, R14 |
-| port budgets | lookup in 500 ps, retire and flush in 560 ps, outputs 625 ps, scan 5 ns | from the mean clock arrival, met | signoff `sdc`, `slack`, R14 |
-| latency | at most 5 cycles | 4 cycles | bench `workload`, `FIGURE lookup_latency_cycles`, R14 |
-| throughput | one block of eight predictions per cycle | 1.0000 blocks per cycle over 2,500 sustained cycles | bench `workload`, R14 |
-| prediction | cycle for cycle with the reference model | 15 of 15 bench items on the RTL, 24 of 24 gate-level runs on the synthesised and final netlists | signoff `bench`, `gatesim`, R14 |
-| equivalence | netlist equal to the RTL | `equiv` and `rtl` pass | signoff, R14 |
-| coverage | 90% of lines and branches | 100% and 100%, no exclusion | signoff `coverage`, R14 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor, 104, is argued equivalent in runs/R10) | signoff `mutants`, R14 |
-| outline | rectangle 1.4:1, 53% at RTL freeze | core 232.848 x 166.320 um, die 235.008 x 168.480 um (1.395:1, 39,594 um2 against the goal of 39,595); 54.33% at the floorplan with the RTL change after freeze (open; 52.66% with the frozen RTL, R07) | floorplan check and signoff `goals`, R14 |
-| layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, grid to M9 | signoff `routing`, floorplan check, R14 |
-| layout | routed, DRC and LVS clean | routing, drc (82 of 408 windows) and lvs pass; 0 router violations after the ECO; 744,216 um of wire | signoff, R14 |
-| electrical | Liberty and SDC slew, capacitance, fanout; a buffer at each port | pass (13 of 13 items) | signoff `electrical`, R14 |
-| SLVT | at most 35% of cells | 0.4% (243 of 62,544) | `checks/slvt_share.py`, R14 |
-| idle power | at most 15% of full load | 4.1% (0.710 of 17.328 mW standard-cell power) | `checks/idle_power.py`, R14 |
-| power | (estimate) | 78.9 mW at TT with the macros' estimate | signoff `power`, R14 |
-| static IR drop | at most 2% per rail | VDD 0.81% (5.67 mV), VSS 0.90% (6.28 mV), 78.9 mW at TT with the macros' estimate | signoff `ir`, R14 |
-| clock pins | clock-pin slew at most 60 ps at TT; port registers within 62.5 ps of the mean | pass: slowest clock pin 34.7 ps at TT; port registers at most 45.9 ps from the mean at SS, 51.0 ps at TT and 53.8 ps at FF | signoff `clocks` (10 of 10 items), R14 |
-| clock tree | register skew at most 62.5 ps at SS and FF, macro pins 25 to 75 ps ahead of the register mean | fails: skew 101.0 ps at SS and 80.4 ps at FF; macro lead 62.8 to 89.9 ps at SS, 42.7 to 69.2 ps at FF | `checks/clock_tree.tcl`, R14 |
-| size | about 50,000 cells | 52,261 after synthesis (52,251 in signoff's count), 62,544 routed (5,194 hold buffers) | synthesis and `make paths`, R14 |
-| hand-off views | each view loads; model port timing against the block's | LEF and three Liberty files load; largest difference +48.3 ps at SS (allowance 49.5) and +26.0 ps at FF (32.1) | `make handoff-check`, R14 |
+| clock | 800 MHz at SS with 5% OCV, hold at SS, TT and FF | setup +8.2 ps at SS; hold +9.8 ps (worst over the corners, at FF) | signoff `slack` |
+| scan shift | 100 MHz, `scan_en`, `scan_in` and `scan_out` with 5 ns of the period | passes at SS, TT and FF; from `scan_en` setup +3,873.3 ps at SS and hold +24.6 ps at FF | signoff `slack`; `make paths` |
+| uncertainty, derates | setup 38 ps, hold 8 ps, 5% OCV, 10% on typical-only macros | as specified | signoff `sdc` |
+| port budgets | lookup in 500 ps, retire and flush in 560 ps, outputs 625 ps, scan 5 ns | from the mean clock arrival, met | signoff `sdc`, `slack` |
+| latency | at most 5 cycles | 4 cycles | bench `workload`, `FIGURE lookup_latency_cycles` |
+| throughput | one block of eight predictions per cycle | 1.0000 blocks per cycle over 2,500 sustained cycles | bench `workload` |
+| prediction | cycle for cycle with the reference model | 15 of 15 bench items on the RTL, 24 of 24 gate-level runs on the synthesised and final netlists | signoff `bench`, `gatesim` |
+| equivalence | netlist equal to the RTL | pass | signoff `equiv`, `rtl` |
+| coverage | 90% of lines and branches | 100% and 100%, no exclusion | signoff `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor, 104, is argued equivalent in runs/R10) | signoff `mutants` |
+| outline | rectangle 1.4:1, 53% at RTL freeze | core 232.848 x 166.320 um, die 235.008 x 168.480 um (1.395:1, 39,594 um2 against the goal of 39,595); 54.41% at the floorplan with the RTL changes after freeze (open; 52.66% with the frozen RTL, R07) | floorplan check and signoff `goals` |
+| layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, grid to M9 | signoff `routing`, floorplan check |
+| layout | routed, DRC and LVS clean | routing, drc (82 of 408 windows) and lvs pass; 0 router violations after the ECO; 766,491 um of wire | signoff `routing`, `drc`, `lvs` |
+| electrical | Liberty and SDC slew, capacitance, fanout; a buffer at each port | pass (13 of 13 items) | signoff `electrical` |
+| SLVT | at most 35% of cells | 0.4% (242 of 63,916) | `checks/slvt_share.py` |
+| idle power | at most 15% of full load | 3.8% (0.659 of 17.530 mW standard-cell power) | `checks/idle_power.py` |
+| power | (estimate) | 79.1 mW at TT with the macros' estimate | signoff `power` |
+| static IR drop | at most 2% per rail | VDD 0.81% (5.67 mV), VSS 0.90% (6.29 mV), 79.1 mW at TT with the macros' estimate | signoff `ir` |
+| clock pins | clock-pin slew at most 60 ps at TT; port registers within 62.5 ps of the mean | fails on one pin: 66.1 ps at TT on `u_update/tag_hit[2]_reg/CLK` (1 of 12,899); port registers at most 50.1 ps from the mean at SS, 37.5 ps at TT and 30.6 ps at FF | signoff `clocks` |
+| clock tree | register skew at most 62.5 ps at SS and FF, macro pins 25 to 75 ps ahead of the register mean | fails: skew 138.8 ps at SS and 111.4 ps at FF; macro lead 52.3 to 79.6 ps at SS, 34.4 to 60.6 ps at FF | `checks/clock_tree.tcl` |
+| size | about 50,000 cells | 52,377 after synthesis (52,367 in signoff's count), 63,916 routed (6,225 hold buffers) | synthesis and `make paths` |
+| hand-off views | each view loads; model port timing against the block's | LEF and three Liberty files load; largest difference +50.3 ps at SS (allowance 50.8) and +27.7 ps at FF (33.2) | `make handoff-check` |
 
 What is open, with its cause:
 
+- The clock-pin slew of `u_update/tag_hit[2]_reg/CLK`, 66.1 ps at TT against 60. Its leaf
+  buffer, a BUFx12 with 31 ps at its output, reaches four registers over 101 um of wire, 29 um
+  of it to this register. The clock-tree stage moves a register to a nearer leaf only beyond
+  30 um, and the closure ECO builds no clock net, so the next run must settle it in the
+  clock-tree stage.
 - The clock tree, whose register skew exceeds the bound, most of it inside the larger gated
-  branches (three attempts at the clock-tree stage, none adopted, are in runs/R10_closure.rst).
-  R14's 101.0 ps at SS is the best figure of any run. The `u_words_gate` branch has leaf
-  buffers at the end of long wires from their parent (one takes 110 ps at SS to a 6.5 fF load),
-  which set the worst hold path (107.6 ps of skew at FF) and made the port register late that
-  the ECO's new step corrects. Setup and hold close at sign-off in spite of it, with 5,194 hold
-  buffers.
-- The floorplan check's utilisation item, which the RTL change after freeze moved to 54.33% with
-  the outline held at the locked die area goal.
-- Hold at FF closes with 0.5 ps to spare, and setup at SS with 1.5 ps: the block meets its
-  targets with no margin beyond the specification's uncertainties.
+  branches of `u_update` (three attempts at the clock-tree stage, none adopted, are in
+  runs/R10_closure.rst). Their leaf buffers sit at the end of long wires from their parents,
+  so the capture clocks of the worst hold paths come over 100 ps after the register mean at FF.
+  Setup and hold close at sign-off in spite of it, with 6,225 hold buffers.
+- The floorplan check's utilisation item, which the RTL changes after freeze moved to 54.41%
+  with the outline held at the locked die area goal.
+- Review finding R2-6 (doc/design_review.rst): a window entry without a last value leaves the
+  base entry unmarked, so a lookup can be predicted valid from a base entry that is behind the
+  instances in flight. The RTL and the model agree on it, and no test asserts against it.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit d3eaa34, tagged `v1.0`. Its RTL, constraints, flow
-and sign-off configuration are those of commit ac760a3, on which R14 ended (see Targets and
-results for how R14 was made); since then only documents, run records, R14's figures in
-`runs/signoff.csv`, `doc/layout.png` and `signoff/pending` have changed. `signoff run
-signoff/tennantite_vp.toml --release` on R14's build (17:31 to 17:47, about 16 minutes) gave
-**SIGNOFF PASS tennantite_vp: 29 passed** (`record` among them: R14's figures within 2% of
-`runs/signoff.csv`); not applicable: frozen, antenna, rebuilt, levels, faults. The own checks
-that stay open (clock tree skew, floorplan utilisation) are listed under Targets and results
-and in `signoff/pending`. The tag `v1.0` first stood on d93f5f3, release 1.0 as cut on R11's
-build, which was not signed off; it was moved to the signed-off release.
+Release 1.0 is commit d3eaa34, tagged `v1.0`, signed off on run R14 (`signoff run
+signoff/tennantite_vp.toml --release` on R14's build gave **SIGNOFF PASS tennantite_vp: 29
+passed**). Its RTL is that of commit 7f6bcef, before commit 8392207, so it still has the cases of
+review finding R2-1 that 8392207 closes, and its constraints time `scan_en` in no mode. No release
+has been cut from R16, because R16 is not signed off.
 
 ## Building and testing
 
@@ -123,19 +116,16 @@ and runs the whole sign-off and the project's own checks.
 | `make model` | the reference model's own tests |
 
 `build/` may be a link to a cache folder. Each stage is redone when the content of its inputs changes.
-`.ci/run` (which calls `make ci`) took 14 min 20 s on this machine (15 cores, 47 GB) from a fresh
-clone of commit f42304e with an empty HOME, beside the release run (6 passed, 0 failed, the
-floorplan check open as listed in `signoff/pending`), and 16 minutes for 856e4c5 beside R14's
-synthesis and placement; most of it is
-synthesis, placement and mutants. `make signoff` from an empty build folder took 2 h 41 min in
-run R14 (13:12 to 15:53 on 856e4c5): synthesis under a minute, floorplan to placement 11
-minutes, the clock tree 7 minutes, global and detailed route 1 h 13 min (the detailed route
-50 min on twelve threads), the closure ECO with its whole-die route 32 min (27 min on fourteen
-threads), then the final stage, views, paths and the sign-off step with the own checks. Its
-second pass from the ECO stage took 1 h 13 min. Its largest process, the ECO's detailed route,
-took 37.7 GB of memory, so a machine for the whole build needs about 48 GB and should run
-nothing else beside the detailed routes. On the machine of earlier sessions the same build
-took 6 h 41 min (R11).
+`.ci/run` (which calls `make ci`) took 17 min 13 s on this machine (15 cores, 47 GB) from a fresh
+clone of commit 6f6c68f with an empty HOME, beside R16's final stages (6 passed, 0 failed, the
+floorplan utilisation open as listed in `signoff/pending`); most of it is synthesis, placement and
+mutants. In R16 the stages from an empty build folder took: synthesis under a minute, floorplan to
+placement 9 minutes, the clock tree 7 minutes, global route and repair 30 minutes, the detailed
+route 52 minutes on twelve threads, and each pass of the closure ECO 45 to 50 minutes with its
+whole-die route (42 min 37 s on fourteen threads in the last pass). The final stage, views and
+paths took about 15 minutes and the sign-off step with the own checks about 23. The ECO's
+detailed route took up to 38.7 GB of memory, so a machine for the whole build needs about 48 GB
+and should run nothing else beside the detailed routes.
 
 ## Tools
 

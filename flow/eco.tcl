@@ -39,13 +39,77 @@ global_route -start_incremental
 # The ECO makes no clock net. In R11 it split the clock leaves that extraction put near the
 # clock slew limit, and the new nets were timed without wire in this session (EST-0027), so the
 # split buffers came out 38 ps later at FF than the repair had seen. Far clock pins are settled
-# in the clock-tree stage instead; a leaf that extraction still finds near the limit is listed
-# here and left to sign-off.
+# in the clock-tree stage, which moves a register only beyond 30 um from its leaf buffer. On a
+# leaf that extraction still finds near the limit, a register more than 20 um from the buffer
+# moves to the nearest leaf of its branch at the same depth whose buffer lies within 20 um (R16:
+# u_update/tag_hit[2]_reg, 29 um from its leaf buffer, had 66.1 ps of clock slew at TT, with a
+# leaf of its branch 5 um away). Both nets change their pin count, so the ECO routes them again,
+# and the moved pin is timed without wire until the next extraction.
+proc is_clock_buffer {inst} { return [string match BUFx* [[$inst getMaster] getName]] }
+proc register_clock_pin {iterm} {
+  if {[$iterm isOutputSignal]} { return 0 }
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+# the branch's root net and the number of clock buffers between it and the net
+proc clock_branch {net} {
+  set depth 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} { return [list [$net getName] $depth] }
+    set net [[[$driver getInst] findITerm A] getNet]
+    incr depth
+    if {$net eq "NULL" || $depth > 64} { error "eco: clock buffers without a root at [[$driver getInst] getName]" }
+  }
+}
+proc manhattan_um {ax ay bx by} {
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+  set registers 0
+  foreach iterm [$net getITerms] { if {[register_clock_pin $iterm]} { incr registers } }
+  if {$registers} { dict lappend leaves [clock_branch $net] $net }
+}
+
+set leaf_near 20.0
 set slow [open $pnr/5_route_slow_clock_leaves.txt]
 foreach name [split [string trim [read $slow]] "\n"] {
   if {$name eq ""} continue
-  if {[$block findNet $name] eq "NULL"} { error "clock leaf $name not in the database" }
-  puts "eco: clock leaf $name is near the TT clock slew limit; the ECO does not split clock leaves"
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "clock leaf $name not in the database" }
+  puts "eco: clock leaf $name is near the TT clock slew limit"
+  lassign [[$net getFirstOutput] getAvgXY] found bx by
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![register_clock_pin $iterm]} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [manhattan_um $x $y $bx $by]
+    if {$distance > $leaf_near} { lappend far [list $iterm $x $y $distance] }
+  }
+  foreach entry $far {
+    lassign $entry iterm x y distance
+    set best ""
+    set best_distance $leaf_near
+    foreach other [dict get $leaves [clock_branch $net]] {
+      if {$other eq $net} continue
+      lassign [[$other getFirstOutput] getAvgXY] found ox oy
+      set d [manhattan_um $x $y $ox $oy]
+      if {$d <= $best_distance} { set best $other; set best_distance $d }
+    }
+    set pin [string map {\\ {}} [$iterm getName /]]
+    if {$best eq ""} {
+      puts [format "eco: clock pin %s lies %.1f um from its leaf buffer, with no nearer leaf of its branch" $pin $distance]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "eco: clock pin %s moved from %s (%.1f um) to %s (%.1f um)" $pin $name $distance [$best getName] $best_distance]
+  }
 }
 close $slow
 

@@ -33,7 +33,7 @@ raised, and `make signoff SIGNOFF_ARGS=--record` then ran in the same clone and 
 commit 6f6c68f, which changed no stage's inputs and reran only `make paths`. The record is
 [runs/R16_unwritten_marks.rst](runs/R16_unwritten_marks.rst) and the figures are in
 `runs/signoff.csv`. Since then the closure ECO has gained a step for the slew item below (commit
-after 49a8664, `flow/eco.tcl`), so R16's figures are those of `flow/eco.tcl` as of 6f6c68f; run R17
+75026cf, `flow/eco.tcl`), so R16's figures are those of `flow/eco.tcl` as of 6f6c68f; run R17
 from the ECO stage on R16's routed database takes the new step. Own checks of R16:
 scan shift, idle power, SLVT, four-state and flow guard pass, and the clock tree and the floorplan
 utilisation fail as listed in `signoff/pending`, so `make signoff` exits 2.

@@ -24,8 +24,8 @@ in [doc/interface.rst](doc/interface.rst), and the floorplan, grid, clocking and
 
 **Run R16 gave SIGNOFF FAIL at `tennantite_vp`: 26 checks passed, and `clocks` failed on one
 clock pin** (66.1 ps of slew at TT on `u_update/tag_hit[2]_reg/CLK`, against 60 ps). The current
-design is therefore not signed off. The item is listed in `signoff/pending`, under which sign-off
-reads it as open. R16 lays out commit 8392207 (the second RTL change after freeze, and `scan_en`
+design is therefore not signed off. The item is listed in `signoff/pending`, under which
+`signoff run --only clocks` on R16's build reads it as open (SIGNOFF PARTIAL, `clocks` OPEN). R16 lays out commit 8392207 (the second RTL change after freeze, and `scan_en`
 timed in `shift`) in a fresh clone with an empty build folder: `make handoff paths` built every
 stage from the SRAM release to the routed database, the closure ECO ran twice more from the routed
 database after its hold margin (commit bd0eed9) and then its setup margin (commit fdeadf6) were
@@ -118,9 +118,9 @@ and runs the whole sign-off and the project's own checks.
 | `make model` | the reference model's own tests |
 
 `build/` may be a link to a cache folder. Each stage is redone when the content of its inputs changes.
-`.ci/run` (which calls `make ci`) took 17 min 13 s on this machine (15 cores, 47 GB) from a fresh
-clone of commit 6f6c68f with an empty HOME, beside R16's final stages (6 passed, 0 failed, the
-floorplan utilisation open as listed in `signoff/pending`); most of it is synthesis, placement and
+`.ci/run` (which calls `make ci`) took 15 min 13 s on this machine (15 cores, 47 GB) from a fresh
+clone of commit 49a8664 with an empty HOME, beside the closure ECO of run R17 (6 passed, 0 failed,
+the floorplan utilisation open as listed in `signoff/pending`); most of it is synthesis, placement and
 mutants. In R16 the stages from an empty build folder took: synthesis under a minute, floorplan to
 placement 9 minutes, the clock tree 7 minutes, global route and repair 30 minutes, the detailed
 route 52 minutes on twelve threads, and each pass of the closure ECO 45 to 50 minutes with its

@@ -33,8 +33,11 @@ raised, and `make signoff SIGNOFF_ARGS=--record` then ran in the same clone and 
 commit 6f6c68f, which changed no stage's inputs and reran only `make paths`. The record is
 [runs/R16_unwritten_marks.rst](runs/R16_unwritten_marks.rst) and the figures are in
 `runs/signoff.csv`. Since then the closure ECO has gained a step for the slew item below (commit
-75026cf, `flow/eco.tcl`), so R16's figures are those of `flow/eco.tcl` as of 6f6c68f; run R17
-from the ECO stage on R16's routed database takes the new step. Own checks of R16:
+75026cf, `flow/eco.tcl`), so R16's figures are those of `flow/eco.tcl` as of 6f6c68f. Run R17,
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 276bf2a with an empty build
+folder, takes the new step; it had reached the closure ECO when this README was written, and
+none of its figures is given here.
+Own checks of R16:
 scan shift, idle power, SLVT, four-state and flow guard pass, and the clock tree and the floorplan
 utilisation fail as listed in `signoff/pending`, so `make signoff` exits 2.
 
@@ -72,8 +75,10 @@ What is open, with its cause:
 - The clock-pin slew of `u_update/tag_hit[2]_reg/CLK`, 66.1 ps at TT against 60. Its leaf
   buffer, a BUFx12 with 31 ps at its output, reaches four registers over 101 um of wire, 29 um
   of it to this register. The clock-tree stage moves a register to a nearer leaf only beyond
-  30 um, and the closure ECO builds no clock net, so the next run must settle it in the
-  clock-tree stage.
+  30 um. The closure ECO now moves a register that lies more than 20 um from the buffer of a
+  slow leaf to the nearest leaf of the same branch and depth within 20 um (commit 75026cf); on
+  R16's routed database it moved `tag_hit[2]_reg` to a leaf 5.8 um away. No sign-off has yet
+  read a layout with that step.
 - The clock tree, whose register skew exceeds the bound, most of it inside the larger gated
   branches of `u_update` (three attempts at the clock-tree stage, none adopted, are in
   runs/R10_closure.rst). Their leaf buffers sit at the end of long wires from their parents,
@@ -118,16 +123,18 @@ and runs the whole sign-off and the project's own checks.
 | `make model` | the reference model's own tests |
 
 `build/` may be a link to a cache folder. Each stage is redone when the content of its inputs changes.
-`.ci/run` (which calls `make ci`) took 15 min 13 s on this machine (15 cores, 47 GB) from a fresh
-clone of commit 49a8664 with an empty HOME, beside the closure ECO of run R17 (6 passed, 0 failed,
-the floorplan utilisation open as listed in `signoff/pending`); most of it is synthesis, placement and
+`.ci/run` (which calls `make ci`) took 29 min 11 s from a fresh clone of commit 276bf2a with an
+empty HOME, beside the synthesis, placement and clock-tree stages of run R17 (6 passed, 0 failed, the floorplan
+utilisation open as listed in `signoff/pending`); on 49a8664 it took 15 min 13 s. Most of it is synthesis, placement and
 mutants. In R16 the stages from an empty build folder took: synthesis under a minute, floorplan to
 placement 9 minutes, the clock tree 7 minutes, global route and repair 30 minutes, the detailed
 route 52 minutes on twelve threads, and each pass of the closure ECO 45 to 50 minutes with its
 whole-die route (42 min 37 s on fourteen threads in the last pass). The final stage, views and
 paths took about 15 minutes and the sign-off step with the own checks about 23. The ECO's
 detailed route took up to 38.7 GB of memory, so a machine for the whole build needs about 48 GB
-and should run nothing else beside the detailed routes.
+and should run nothing else beside the detailed routes. The machine of R17 (15 cores of 2.0 GHz,
+47 GB) took 2 h 4 min for the same detailed route on twelve threads (23,192 violations after the
+first iteration, none after the last, 764,749 um of wire).
 
 ## Tools
 

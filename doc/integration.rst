@@ -4,8 +4,8 @@ Integration notes
 ``tennantite_vp`` is delivered as a hard block for core integration. It has one clock, one
 asynchronous reset and eight scan chains, and every signal port is registered inside the block, so no
 port path passes through an SRAM macro. Every figure below names the run whose final database it
-was measured on. R16 is the run of the current design, commit 8392207 and later (see the README for
-its sign-off verdict); a figure that names R07 was not measured again on R16.
+was measured on. R17 is the signed-off run of the current design (RTL of commit 8392207; see the
+README). R16 laid out the same RTL; a figure that names R16 or R07 was not measured again on R17.
 
 Views
 -----
@@ -95,7 +95,7 @@ The port budgets count from the mean register arrival. The chip's tree must ther
 edge at ``clk`` earlier than at the registers that face the block's ports, by the mean arrival of the
 table. A tree builder at the top takes the block as a clock sink with that insertion delay. The
 constraints drive every input with a BUFx4, and with that driver the mean arrival at SS is 432.6 ps
-and at FF 230.5 ps (R16).
+and at FF 230.5 ps (R16; R17: 434.5 ps and 230.5 ps).
 
 The timing model gives ``clk`` the load of the whole net behind the pin, wire to the two first
 clock buffers included, as extracted: 20.4 fF at SS, 20.8 fF at TT and 21.3 fF at FF (R16). The
@@ -242,11 +242,11 @@ below depend on it.
    * - VDD
      - 5.67 mV, 0.81%
      - 40%
-     - R16
+     - R17
    * - VSS
-     - 6.29 mV, 0.90%
+     - 6.28 mV, 0.90%
      - 45%
-     - R16
+     - R17
 
 The drops of the chip's grid and bumps add to the block's, so the chip has 1.10% of the supply
 left on the worse rail (VSS) for its own share.
@@ -298,7 +298,13 @@ most setup checks, better than the block itself.
      - +27.7 (``pr_value[18]``)
      - R16
 
-The project's check allows 10% of the clock insertion (50.8 ps at SS, 33.2 ps at FF, R16); this is an
-allowance, not a bound derived from the two effects above, and R13's views exceeded it by 1.3 ps
+On R17's views the comparison at SS gave +31.1 ps (input setup, ``rt_value[463]``), +41.1 ps
+(input hold, ``lk_valid``), +6.9 ps (output setup, ``rt_ready``) and +50.0 ps (output hold,
+``pr_value[18]``), which exceeds the allowance of 49.3 ps, so ``make handoff-check`` fails on R17;
+FF was not compared on R17.
+
+The project's check allows 10% of the clock insertion (50.8 ps at SS, 33.2 ps at FF, R16; 49.3 ps at
+SS, R17); this is an
+allowance, not a bound derived from the two effects above, and R13's views exceeded it by 1.3 ps, R17's by 0.7 ps,
 at SS. The top must keep these differences as margin on the block's ports, or time the ports
 against the block's netlist and SPEF, which the views include.

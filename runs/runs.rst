@@ -168,3 +168,14 @@ standard-cell area that OpenROAD reports, macros included.
      - 0
      - 0 (router, also after each ECO), signoff drc pass
      - 23,449, 61%
+   * - R17
+     - 276bf2a from a fresh clone with an empty build folder (``make signoff
+       SIGNOFF_ARGS=--record``); sign-off again on 81d1175, RTL 8392207
+     - routed, one closure ECO pass, GDS, views, whole sign-off (first SIGNOFF FAIL on a pending row
+       that nothing failed under, then SIGNOFF PASS), own checks
+     - -9.0 before the ECO (extracted); +11.6 at sign-off
+     - -0.010 before the ECO, 0 at sign-off
+     - +1.5 at FF at sign-off
+     - 0
+     - 0 (router, also after the ECO), signoff drc pass
+     - 23,403, 60%

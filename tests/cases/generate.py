@@ -1751,6 +1751,51 @@ def run_reset_traffic(env):
     env.program(loop_stream(blocks[3:4]), blocks)
     bursts(env, 2, burst=6, pause=20, flags=EXPECT_VALID | STRICT)
     drain(env)
+    reset_in_engine(env, used)
+
+
+# R's retire packet is accepted alone at edge r, and the update engine reads R's entries at r+2, so it is
+# in compute 1 in the cycle after r+2, in compute 2 after r+3 and waits to write after r+4. rst_n is
+# sampled low from edge r+k, so the internal reset acts at r+k+3, in compute 1 for k = 0, compute 2 for
+# k = 1 and the write step for k = 2. The reset abandons the update: after the sweep R's base entry is
+# still empty, and the lookup of R finds no last value and responds with the swept values, zero, with no
+# slot valid. An engine that left the reset in any of the three steps would write R's packet after the
+# sweep, and the response would carry R's values.
+def reset_in_engine(env, used):
+    for lead, step in enumerate(("compute1", "compute2", "write")):
+        block = make_block(env, f"R{lead}", used, ("small", "constant"))
+        while hashed(block.addr).T0 == 0 or any(slot.value(0) == 0 for slot in block.slots):
+            block = make_block(env, f"R{lead}", used, ("small", "constant"))
+        env.blocks = env.blocks + [block]
+        env.program(iter([block]), env.blocks)
+        env.retire_hold = True
+        record = env.fetch()
+        env.cycle(record)
+        while not record.returned or env.edge <= record.retire_edge:
+            env.cycle()
+        idle(env, 4)
+
+        first = env.edge
+        env.retire_hold = False
+        for offset in range(lead + 4):
+            env.rst_n = 0 if offset >= lead else 1
+            env.cycle()
+            if offset == 0 and env.retire_accepts[-1:] != [first]:
+                raise GenerationError(f"reset_traffic: {block.name}'s packet not accepted at r = {first}")
+            if env.model.in_reset != (offset >= lead + 2):
+                raise GenerationError(f"reset_traffic: internal reset {env.model.in_reset} after r+{offset}")
+            if offset == lead + 2 and env.model.engine_step != step:
+                raise GenerationError(f"reset_traffic: the reset acts at r+{lead + 3} in engine step "
+                                      f"{env.model.engine_step}, not {step}")
+        env.rst_n = 1
+        finish_sweep(env)
+        idle(env, 8)
+
+        check = alone(env, EXPECT_INVALID, block=block)
+        if list(check.values) != [0] * 8 or check.slot_valid != 0:
+            raise GenerationError(f"reset_traffic: lookup of {block.name} after the reset in {step} found "
+                                  f"values {check.values}")
+        drain(env)
 
 
 def run_reset_idle(env):

@@ -119,10 +119,12 @@ and runs the whole sign-off and the project's own checks.
 | `make model` | the reference model's own tests |
 
 `build/` may be a link to a cache folder. Each stage is redone when the content of its inputs changes.
-`.ci/run` (which calls `make ci`) passed from a fresh clone of commit 4016934 with an empty HOME in
-17 min 23 s (6 passed, 0 failed, the floorplan utilisation open as listed in `signoff/pending`), and
-on 20a34fb in 17 min 9 s beside the clock-tree stage of run R18. Commit eee0042 and this one change
-only the README. Most of it is synthesis, placement and mutants. In R18 the
+`.ci/run` (which calls `make ci`) passed from a fresh clone of commit 487b27b with an empty HOME in
+27 min 28 s, beside the first stages of a whole build (6 passed, 0 failed, the floorplan utilisation
+open as listed in `signoff/pending`); alone, on 4016934, it took 17 min 23 s. Commit 487b27b adds a
+case to the bench run `reset_traffic` (a reset while the update engine is in compute 1, compute 2 or
+the write step) and changes no RTL, constraint or flow file; this commit changes only the README.
+Most of the CI time is synthesis, placement and mutants. In R18 the
 stages from an empty build folder took: synthesis under a minute, floorplan to placement 10 minutes,
 the clock tree 15 minutes, global route and repair 35 minutes, the detailed route 1 h 2 min on
 fourteen threads (peak 36.8 GB), and the closure ECO 42 minutes with extraction and its whole-die

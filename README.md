@@ -39,7 +39,10 @@ and the floorplan utilisation fail, so `make signoff` exits with an error.
 
 The design is one flat level, `tennantite_vp`. Timing is at SS, 0.63 V, 100 C in `func` unless
 stated. Figures that rest on the SRAM macros' abstract and typical-only views are estimates. Every
-figure below is R18's.
+figure below is R18's. Commit 487b27b, after R18, lengthened the bench run `reset_traffic` (a
+reset while the update engine is in compute 1, compute 2 or the write step) and changed no RTL,
+constraint or flow file: the bench, coverage and mutant figures of CI on 487b27b match the table,
+and no gate-level run of the new `reset_traffic` vectors has been made.
 
 | target | specification | measured | source |
 |---|---|---|---|
